@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------
+# pearlite_scan.sdc    Scan port delays by chain clock
+# ----------------------------------------------------------------------
+
+# Sourced by each mode's file after pearlite_common.sdc, with
+# scan_input_budget and scan_output_budget set.
+
+# The control flip-flops have a chain of their own, the last one, so
+# its ports are timed against the control clock.
+set core_scan_inputs     [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                                     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+                                     scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                                     scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                                     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set control_scan_inputs  [get_ports {scan_in[15]}]
+set control_scan_outputs [get_ports {scan_out[15]}]
+
+set_input_delay  {*}$core_clock    -max $scan_input_budget  $core_scan_inputs
+set_input_delay  {*}$core_clock    -min 0                   $core_scan_inputs
+set_output_delay {*}$core_clock    -max $scan_output_budget $core_scan_outputs
+set_output_delay {*}$core_clock    -min 0                   $core_scan_outputs
+set_input_delay  {*}$control_clock -max $scan_input_budget  $control_scan_inputs
+set_input_delay  {*}$control_clock -min 0                   $control_scan_inputs
+set_output_delay {*}$control_clock -max $scan_output_budget $control_scan_outputs
+set_output_delay {*}$control_clock -min 0                   $control_scan_outputs

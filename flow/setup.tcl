@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------
+# setup.tcl    Libraries, parasitics and stage databases
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set build_dir  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist    [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/pearlite.v"}]
+set threads    [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+file mkdir $build_dir $build_dir/reports
+
+set_thread_count $threads
+
+# ----------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/$data_macro.lef
+read_lef $platform/lef/$tag_macro.lef
+
+# ----------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------
+
+# The slow corner only: placement repairs setup, and hold is taken up
+# with the clock tree at the slow and fast corners.
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/$data_macro.lib
+read_liberty $platform/lib/NLDM/$tag_macro.lib
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+source $platform/setRC.tcl
+
+# The kit leaves M8 and M9 without resistance, which the grid needs.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.147
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.147
+
+# Clock wires are estimated on M5, where the tree is routed, in place of
+# the kit's average of 51 ohm per um.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------
+
+proc load_stage {name} {
+    read_db $::build_dir/$name.odb
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+}
+
+# The functional constraints, with scan enable left free so that the
+# shift paths are timed and get hold repair. Sign-off holds it in each
+# mode by case analysis.
+proc read_constraints {} {
+    read_sdc constraints/pearlite_func.sdc
+    unset_case_analysis [get_ports scan_en]
+
+    # Scan enable changes only between shift and capture, with cycles to
+    # spare, and sign-off times it at the shift clock. The layout gives
+    # it four cycles, so that repair builds a tree for its load and does
+    # not chase its 40,000 pins at the functional clock.
+    set_multicycle_path 4 -setup -from [get_ports scan_en]
+    set_multicycle_path 3 -hold  -from [get_ports scan_en]
+
+    set_dont_use $::dont_use_cells
+}

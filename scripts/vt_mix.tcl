@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# vt_mix.tcl    Share of cells by threshold voltage flavour
+# ----------------------------------------------------------------------
+
+# Run in openroad with LAYOUT_DEF set to a placed or routed DEF. Prints
+# the count and share of each flavour, then PASS or FAIL against the
+# specification's SLVT limit, and exits non-zero on a FAIL or on
+# anything that cannot be read.
+
+set slvt_limit 0.35
+
+proc fail {message} {
+    puts "FAIL vt_mix: $message"
+    exit 1
+}
+
+if {[catch {
+    source flow/settings.tcl
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {L SL R} {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    read_lef $platform/lef/$data_macro.lef
+    read_lef $platform/lef/$tag_macro.lef
+    read_def $::env(LAYOUT_DEF)
+} message]} {
+    fail "cannot read the layout: $message"
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    fail "no design in $::env(LAYOUT_DEF)"
+}
+
+# ----------------------------------------------------------------------
+# Count
+# ----------------------------------------------------------------------
+
+# Logic cells only: macros, taps, fillers and decaps have no flavour
+# that matters.
+set counts [dict create SLVT 0 LVT 0 RVT 0]
+set other 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    switch -regexp -- [$master getName] {
+        {_ASAP7_75t_SL$} { dict incr counts SLVT }
+        {_ASAP7_75t_L$}  { dict incr counts LVT }
+        {_ASAP7_75t_R$}  { dict incr counts RVT }
+        default          { incr other }
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+if {$total == 0} {
+    fail "no logic cells in $::env(LAYOUT_DEF)"
+}
+if {$other} {
+    fail "$other logic cells are of no known flavour"
+}
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+puts [format "%-6s %8s %8s" flavour cells share]
+dict for {flavour count} $counts {
+    puts [format "%-6s %8d %7.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+puts [format "%-6s %8d" total $total]
+
+set slvt_share [expr {double([dict get $counts SLVT]) / $total}]
+if {$slvt_share > $slvt_limit} {
+    fail [format "SLVT is %.1f%% of cells, over %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+}
+puts [format "PASS vt_mix: SLVT is %.1f%% of cells, within %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+exit 0
