@@ -282,8 +282,8 @@ not a section and are not counted.
 
 The counters are 32 bits wide, wrap around and are kept in the clk domain.
 Both rst_n low and ctl_rst_n low clear them. Two events of one counter in one
-cycle both count. A read returns the count sampled at the ctl_clk edge that
-completes the read address handshake, and an event reaches the count within
+cycle both count. A read returns the count sampled at the ctl_clk edge after
+the one that completes the read address handshake, and an event reaches the count within
 two clk cycles of the unit that raises it. Because those cycles are not seen
 at the ports, a testbench compares exact counts only once traffic has stopped
 and every section has left, and during traffic only checks that a count never
@@ -453,7 +453,7 @@ and a testbench accepts both.
 | cycle                  | old value.                                           |
 +------------------------+------------------------------------------------------+
 | Counters read while    | The read returns the count sampled at the edge that  |
-| counting               | completes the read address handshake. An event       |
+| counting               | follows the read address handshake. An event         |
 |                        | reaches the count within two clk cycles of the unit  |
 |                        | that raises it.                                      |
 +------------------------+------------------------------------------------------+

@@ -88,10 +88,11 @@ Merge                   1       Bypass into the merge output register
 Recompressor            3       Exponent search, shift and round, saturation,
                                 pack to 3W' bytes
 Packer                  2       Places the header and PRBs in 256-bit beats
-Egress                  1       Arbitration, 5-in-8 limit and link rules
-Ring output register    1       Drives the tx port from a flip-flop
-Total                   14
-Margin                  5       Wait for a PRB to complete and for the 5-in-8
+Egress                  1       Arbitration, 5-in-8 limit and link rules,
+                                decided into the ring output register, which
+                                drives the tx port from a flip-flop
+Total                   13
+Margin                  6       Wait for a PRB to complete and for the 5-in-8
                                 limit
 Budget                  19      17 + 24/LANES at LANES = 12
 ======================  ======  ================================================
@@ -104,22 +105,31 @@ used. The budget is 17 + 24/LANES cycles, which is 23 at LANES = 4, 21 at
 LANES = 6 and 19 at LANES = 12. The 24/LANES term is the time a recompressor
 spends collecting a whole PRB before its exponent is known.
 
-The margin of 5 cycles is used by two waits. A PRB's exponent byte leads its
+The margin of 6 cycles is used by two waits. A PRB's exponent byte leads its
 mantissas, so an egress beat that carries the start of a PRB waits until the
 PRB is complete. The rest of that PRB can be in the next ingress beat, which
 comes up to 4 cycles later in the 5-in-8 pattern. Beats released together by
 a completed PRB then bunch and can be held by the egress 5-in-8 limit. At
-W = 16 the two waits together take the whole margin. The 14 stages are
-therefore a hard limit, and no stage may be added during timing closure.
-Short stalls from the egress limit are absorbed by the egress beat FIFO after
-the packer, and never by moving records into the merge buffer.
+W = 16 the two waits together take 5 cycles, which with 14 stages would use
+the whole margin. The egress decision therefore loads the ring output
+register directly, so egress and output register are one stage and 13 stages
+remain. The stage count is a hard limit, and no stage may be added during
+timing closure. Short stalls from the egress limit are absorbed by the
+4-beat egress FIFO after the packer, and never by moving records into the
+merge buffer.
+
+The latency run drives the rx ports with the periodic 5-in-8 pattern (5
+beats, then 3 idle cycles) continued across packet boundaries, at each of its
+8 phases. An upstream hop that idles longer inside a packet delays the later
+beats of that packet, and that delay is the upstream hop's pacing, which the
+budget leaves out.
 
 The recompressor and its packer are the critical unit. The PRB-wide exponent
 fans out to 24 shifters and a 384-bit variable-width packer, so the exponent is
 registered once and replicated per group of lanes, and the packer is split over
 two stages.
 
-The parser has an input buffer of at least 4 beats. A 5-beat burst of long
+The parser has an input buffer of 4 beats. A 5-beat burst of long
 sections at W = 8 brings 160 bytes in 5 cycles, while the parser emits 5
 records of 25 bytes, which leaves 35 bytes. A burst of 3-PRB sections brings
 6.7 records against 5, which leaves 1.7 records (1.25 beats). Both backlogs
@@ -352,7 +362,11 @@ read slot of one word each, which moves one record per cycle each way. Read
 data is captured by flip-flops at the macro outputs in the cycle after the
 read, with only a capture enable before them, because the macro model drives
 its output unknown in any cycle without a read. The pair select follows in the
-next stage.
+next stage. A record that waits in the pair staging register for its partner
+is read from there when the macros and the read stages hold nothing older, so
+the last record of a section with an odd number of records never waits for a
+later section. The buffer counts as empty, for bypass and for the gap rule,
+only when the macros, the staging register and the read stages are all empty.
 
 A passing header is admitted only if the buffer's free records, after the
 reservations of sections already admitted, number at least numPrb + 1.
@@ -529,49 +543,62 @@ header on, so no section hits a rule until rules are written again.
 
 Merge, insert, wrap and the link rules of the egress are the block's ordering
 protocol. They are model-checked in Murphi by ``make model``, which runs
-outside CI, in the model ``formal/ordering.m``. The model follows the sections
-and records of both directions from the parser and the insert port through the
-merge input and its reservation, the merge buffer, the merge output, the wrap
-stages and the egress ports to an observer of the next hop's receiver on each
-tx wire. It holds the reservation that a header reads and that leaving records
-release later, and only the stalls and bypasses stated in sections 8 and 9.
-Link changes and core resets can occur in any state.
+outside CI. Two models are kept at the smallest sizes at which requests
+collide, with fields that are idle in a state left undefined.
 
-The model is kept at the smallest size at which requests collide: two ring
-sections and one insert section per direction, sections of one or two PRBs, a
-merge buffer of three records and a wrap stage of two. Fields that are idle in
-a state are left undefined, to keep the state count down. A message that a
-state does not expect is an error. The checks and their results are given in
-the following table.
+``formal/ordering.m`` is the message model. It follows the sections of both
+directions from the parser and the insert port through admission, the merge
+buffer, the merge output, the wrap stage and the egress to an observer of the
+next hop's receiver on each tx wire. Link changes and core resets can occur in
+any state, and a message that a state does not expect is an error.
 
-==========  ============  ====================================================
-Kind        Result        Check
-==========  ============  ====================================================
-Error       not yet run   No packet tail without its header, no header inside
-                          an open packet, no beat into the next hop's
-                          resynchronization
-Assertion   not yet run   No beat and no closing beat on a down link, no
-                          closing beat inside a packet being sent
-Assertion   not yet run   Sections leave each port in order, never
-                          interleaved, with their PRBs in order
-Assertion   not yet run   An insert starts only in a gap, and during wrap only
-                          under the rule of section 9.3
-Assertion   not yet run   A section is discarded at admission only when it
-                          does not fit, and the buffer never overflows
-Invariant   not yet run   The reservation covers the buffer contents
-Invariant   not yet run   No live section is lost
-Invariant   not yet run   When the block is quiet, every section has ended
-Liveness    not yet run   Work always drains
-Cover       not yet run   Each case that matters is reached: an insert ahead
-                          of a waiting section, own and wrapped packets
-                          waiting together, an insert held by wrapped traffic,
-                          an admission discard, and wrapped, cut and short
-                          sections
-==========  ============  ====================================================
+``formal/merge_pipeline.m`` is the cycle model of one direction's merge stage.
+It holds the pass stream that never stalls, the single-port buffer with
+alternating write and read slots, two records per word, the pair staging
+register, the read capture and pair select stages, bypass, admission with its
+reservation, insert selection, and egress backpressure in any cycle.
 
-The state count and run time are recorded with the results in the run
-records. A model that runs past five minutes is cut down, and what it leaves
-out is stated here. Each counterexample becomes a bench case.
+The checks and the results of ``make model`` are given in the following
+table.
+
+==================  =========  ============  =====================================
+Model               States     Time          Result
+==================  =========  ============  =====================================
+ordering.m          9,203,051  194 s         No error, all 9 covers reached
+merge_pipeline.m    656,467    102 s         No error, liveness holds, all 6
+                                             covers reached
+==================  =========  ============  =====================================
+
+The message model checks ownership (every section is created once, starts on
+at most one port and ends exactly once, whole, short, cut, dropped, discarded
+or flushed), that no live section is lost, that one packet at a time is on a
+wire with its records in order and never a tail without its header, that the
+first beat after a link-up is a closing beat, per-port order of passing and
+inserted sections, inserts only in gaps under the wrap rule of section 9.3,
+and admission discards only for lack of room. The cycle model checks that no
+record is lost or duplicated, FIFO order, no interleaving, that the capture
+register is never overrun, that no admitted record finds the buffer full, and
+that the buffer can always drain.
+
+The cycle model found one fault in the first form of the rules. Records are
+packed two to a word with no gaps, so a section with an odd number of records
+left its last record alone in the staging register, where it waited for a
+record of a later section that might never come. The merge therefore reads
+the oldest record from the staging register when the macros and the read
+stages hold nothing older (section 8.1), and the model passes with that rule.
+This case is part of the bench's buffer run.
+
+The models leave out the following:
+
+- The message model carries no WB inserts, two EB sections of one or two PRBs
+  with one EB insert, one WB section of one PRB, and a wrap stage of one entry.
+  It has no timing, no 5-in-8 limit, no widths, no drop FIFO overflow and no
+  control reset, and a timeout is a marker at any time. Its liveness check did
+  not finish within five minutes and was removed, so deadlock freedom across
+  both directions rests on the cycle model and on the bench.
+- The cycle model covers one direction with a buffer of three words, sections
+  of one to three PRBs, four passing sections and two inserts. It has no
+  links, wrap, reset, drops or egress beat FIFO.
 
 ---------
 12 Clocks

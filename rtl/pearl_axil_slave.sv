@@ -32,7 +32,6 @@ module pearl_axil_slave
   output logic [3:0]  write_strobe,
   input  logic [1:0]  write_response,
   output logic [11:2] read_address,
-  output logic        read_sample,
   input  logic [31:0] read_data,
   input  logic [1:0]  read_response
 );
@@ -173,9 +172,8 @@ module pearl_axil_slave
 
   logic read_accept;
 
-  assign read_accept   = arvalid_pin & ar_offered;
+  assign read_accept  = arvalid_pin & ar_offered;
   assign read_address = araddr_pin;
-  assign read_sample  = axil_arready;
 
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin

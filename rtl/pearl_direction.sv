@@ -102,7 +102,7 @@ module pearl_direction
   logic         match_valid;
   logic [14:0]  match_beam;
   logic [9:0]   match_start;
-  logic [7:0]   match_count;
+  logic [10:0]  match_end;
   logic         parser_discard;
 
   pearl_parser u_parser (
@@ -124,7 +124,7 @@ module pearl_direction
     .match_valid     (match_valid),
     .match_beam      (match_beam),
     .match_start     (match_start),
-    .match_count     (match_count),
+    .match_end       (match_end),
     .rx_section      (rx_section),
     .discard_section (parser_discard)
   );
@@ -171,7 +171,7 @@ module pearl_direction
     .match_valid   (match_valid),
     .match_beam    (match_beam),
     .match_start   (match_start),
-    .match_count   (match_count),
+    .match_end     (match_end),
     .verdict_valid (verdict_valid),
     .verdict_hit   (verdict_hit),
     .verdict_rule  (verdict_rule)

@@ -34,7 +34,7 @@ module pearl_egress
 );
 
   localparam int BEAT_BITS  = 8 * BEAT_BYTES;
-  localparam int DEPTH      = 8;
+  localparam int DEPTH      = 4;
   localparam int ENTRY_BITS = BEAT_BITS + BEAT_BYTES + 2;
 
   // ----------------------------------------------------------------------
@@ -85,9 +85,9 @@ module pearl_egress
   // ----------------------------------------------------------------------
 
   logic [ENTRY_BITS-1:0]  fifo_entry [DEPTH];
-  logic [2:0]             write_pointer;
-  logic [2:0]             read_pointer;
-  logic [3:0]             fifo_count;
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
+  logic [2:0]             fifo_count;
   logic                   fifo_empty;
   logic                   head_valid;
   logic [ENTRY_BITS-1:0]  head_entry;
@@ -105,9 +105,9 @@ module pearl_egress
   assign fifo_write = input_take & ~(fifo_empty & consume);
   assign fifo_read  = consume & ~fifo_empty;
 
-  logic [3:0] next_count;
+  logic [2:0] next_count;
 
-  assign next_count = fifo_count + 4'(fifo_write) - 4'(fifo_read);
+  assign next_count = fifo_count + 3'(fifo_write) - 3'(fifo_read);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,14 +118,14 @@ module pearl_egress
       room          <= 1'b0;
     end else begin
       if (fifo_write) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 2'd1;
       end
       if (fifo_read) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 2'd1;
       end
       fifo_count <= next_count;
       fifo_empty <= (next_count == '0);
-      room       <= (next_count < 4'(DEPTH));
+      room       <= (next_count < 3'(DEPTH));
     end
   end
 
@@ -135,7 +135,7 @@ module pearl_egress
 
     pearl_clock_gate entry_gate (
       .clk         (clk),
-      .enable      (fifo_write & (write_pointer == 3'(i))),
+      .enable      (fifo_write & (write_pointer == 2'(i))),
       .test_enable (scan_en),
       .clk_gated   (entry_clock)
     );
@@ -162,7 +162,7 @@ module pearl_egress
   logic drop_beat;
   logic send_close;
   logic send_head;
-  logic load_stage;
+  logic send_beat;
 
   assign head_first = ~output_open & ~drop_rest;
   assign cut        = output_open & ~link_up;
@@ -170,7 +170,7 @@ module pearl_egress
   assign send_close = need_close & link_up & started & allow;
   assign send_head  = head_valid & link_up & ~drop_rest & ~need_close & started & allow;
   assign consume    = drop_beat | send_head;
-  assign load_stage = send_close | send_head;
+  assign send_beat  = send_close | send_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,61 +206,20 @@ module pearl_egress
   end
 
   // ----------------------------------------------------------------------
-  // Egress register and 5 in 8 limit
+  // Ring output register and 5 in 8 limit
   // ----------------------------------------------------------------------
 
-  // The limit counts the egress register's valid cycles, which the pins repeat
-  // one cycle later, so the window on the pins is the same.
-  logic                  stage_valid;
-  logic [BEAT_BITS-1:0]  stage_data;
-  logic [BEAT_BYTES-1:0] stage_keep;
-  logic                  stage_last;
-  logic [4:0]            history;
-  logic [2:0]            recent;
+  // The send decision loads the pin register directly, and the limit counts
+  // the pin's own valid cycles.
+  logic [4:0] history;
+  logic [2:0] recent;
 
   always_comb begin
-    recent = 3'(stage_valid);
+    recent = 3'(tx_tvalid);
     for (int i = 0; i < 5; i++) begin
       recent = recent + 3'(history[i]);
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-      history     <= '0;
-      allow       <= 1'b1;
-    end else begin
-      stage_valid <= load_stage;
-      history     <= {history[3:0], stage_valid};
-      allow       <= load_stage ? (recent <= 3'd3) : (recent <= 3'd4);
-    end
-  end
-
-  logic stage_clock;
-
-  pearl_clock_gate stage_gate (
-    .clk         (clk),
-    .enable      (load_stage),
-    .test_enable (scan_en),
-    .clk_gated   (stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
-    if (send_close) begin
-      stage_data <= '0;
-      stage_keep <= '0;
-      stage_last <= 1'b1;
-    end else begin
-      stage_data <= head_entry[BEAT_BITS-1:0];
-      stage_keep <= head_entry[BEAT_BITS +: BEAT_BYTES];
-      stage_last <= head_last;
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Ring output register
-  // ----------------------------------------------------------------------
 
   // Keep and last are reset so that the pins are never unknown after reset
   always_ff @(posedge clk) begin
@@ -268,11 +227,18 @@ module pearl_egress
       tx_tvalid <= 1'b0;
       tx_tkeep  <= '0;
       tx_tlast  <= 1'b0;
+      history   <= '0;
+      allow     <= 1'b1;
     end else begin
-      tx_tvalid <= stage_valid;
-      if (stage_valid) begin
-        tx_tkeep <= stage_keep;
-        tx_tlast <= stage_last;
+      tx_tvalid <= send_beat;
+      history   <= {history[3:0], tx_tvalid};
+      allow     <= send_beat ? (recent <= 3'd3) : (recent <= 3'd4);
+      if (send_close) begin
+        tx_tkeep <= '0;
+        tx_tlast <= 1'b1;
+      end else if (send_head) begin
+        tx_tkeep <= head_entry[BEAT_BITS +: BEAT_BYTES];
+        tx_tlast <= head_last;
       end
     end
   end
@@ -281,13 +247,13 @@ module pearl_egress
 
   pearl_clock_gate output_gate (
     .clk         (clk),
-    .enable      (stage_valid),
+    .enable      (send_beat),
     .test_enable (scan_en),
     .clk_gated   (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    tx_tdata <= stage_data;
+    tx_tdata <= send_close ? '0 : head_entry[BEAT_BITS-1:0];
   end
 
   // ----------------------------------------------------------------------

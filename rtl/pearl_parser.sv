@@ -26,7 +26,7 @@ module pearl_parser
   output logic         match_valid,
   output logic [14:0]  match_beam,
   output logic [9:0]   match_start,
-  output logic [7:0]   match_count,
+  output logic [10:0]  match_end,
 
   output logic         rx_section,
   output logic         discard_section
@@ -36,8 +36,8 @@ module pearl_parser
   // Sizes
   // ----------------------------------------------------------------------
 
-  localparam int DEPTH         = 8;
-  localparam int POINTER_BITS  = 3;
+  localparam int DEPTH         = 4;
+  localparam int POINTER_BITS  = 2;
   localparam int BEAT_BITS     = 8 * BEAT_BYTES;
   localparam int WINDOW_BYTES  = BEAT_BYTES - 1 + MAX_PRB_BYTES;
   localparam int TAIL_BYTES    = WINDOW_BYTES - 2 * BEAT_BYTES;
@@ -393,9 +393,20 @@ module pearl_parser
                beat_data[read_pointer]};
   end
 
-  // Match request, one cycle ahead of the header record
+  // Match request, one cycle ahead of the header record. The section's
+  // last PRB is added here on 11 bits, which keeps the adder out of the
+  // matcher's compare stage.
+  logic [9:0] head_start;
+
+  assign head_start = {beat_data[read_pointer][8*HDR_START_HIGH +: 2], beat_data[read_pointer][8*HDR_START_LOW +: 8]};
+
+  always_ff @(posedge clk) begin
+    if (emit_header) begin
+      match_end <= 11'(head_start) + 11'(head_count) - 11'd1;
+    end
+  end
+
   assign match_start = {window[8*HDR_START_HIGH +: 2], window[8*HDR_START_LOW +: 8]};
-  assign match_count = window[8*HDR_COUNT +: 8];
   assign match_beam  = {window[8*HDR_BEAM_HIGH +: 7], window[8*HDR_BEAM_LOW +: 8]};
 
   // ----------------------------------------------------------------------

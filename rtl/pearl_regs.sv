@@ -15,7 +15,6 @@ module pearl_regs
   input  logic [3:0]                    write_strobe,
   output logic [1:0]                    write_response,
   input  logic [11:2]                   read_address,
-  input  logic                          read_sample,
   output logic [31:0]                   read_data,
   output logic [1:0]                    read_response,
 
@@ -182,27 +181,6 @@ module pearl_regs
   end
 
   // ----------------------------------------------------------------------
-  // Counter sample
-  // ----------------------------------------------------------------------
-
-  // Counters are copied at every edge that can accept a read address, so a
-  // read returns the count of the accepting edge.
-
-  logic                   sample_clk;
-  logic [COUNTERS*32-1:0] counts_sampled;
-
-  pearl_clock_gate u_sample_gate (
-    .clk         (ctl_clk),
-    .enable      (read_sample),
-    .test_enable (scan_en),
-    .clk_gated   (sample_clk)
-  );
-
-  always_ff @(posedge sample_clk) begin
-    counts_sampled <= counts;
-  end
-
-  // ----------------------------------------------------------------------
   // Status
   // ----------------------------------------------------------------------
 
@@ -254,11 +232,14 @@ module pearl_regs
     end
   end
 
+  // Counters are read straight from the core clock domain into the read
+  // data register, so a read returns the count at the edge after it is
+  // accepted.
   always_comb begin
     counter_word = '0;
     for (int c = 0; c < COUNTERS; c++) begin
       if (read_counter == 4'(c)) begin
-        counter_word = counts_sampled[c*32 +: 32];
+        counter_word = counts[c*32 +: 32];
       end
     end
   end

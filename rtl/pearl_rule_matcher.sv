@@ -17,7 +17,7 @@ module pearl_rule_matcher
   input  logic                match_valid,
   input  logic [14:0]         match_beam,
   input  logic [9:0]          match_start,
-  input  logic [7:0]          match_count,
+  input  logic [10:0]         match_end,
 
   output logic                verdict_valid,
   output logic                verdict_hit,
@@ -28,11 +28,8 @@ module pearl_rule_matcher
   // Compare
   // ----------------------------------------------------------------------
 
-  // The section end is taken on 11 bits so that it cannot wrap
-  logic [10:0]      match_end;
+  // The section end comes on 11 bits from the parser, so it cannot wrap
   logic [RULES-1:0] hit_next;
-
-  assign match_end = 11'(match_start) + 11'(match_count) - 11'd1;
 
   always_comb begin
     for (int n = 0; n < RULES; n++) begin

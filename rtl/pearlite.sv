@@ -92,7 +92,6 @@ module pearlite
   logic [3:0]                 write_strobe;
   logic [1:0]                 write_response;
   logic [11:2]                read_address;
-  logic                       read_sample;
   logic [31:0]                read_data;
   logic [1:0]                 read_response;
 
@@ -130,7 +129,6 @@ module pearlite
     .write_strobe   (write_strobe),
     .write_response (write_response),
     .read_address   (read_address),
-    .read_sample    (read_sample),
     .read_data      (read_data),
     .read_response  (read_response)
   );
@@ -145,7 +143,6 @@ module pearlite
     .write_strobe   (write_strobe),
     .write_response (write_response),
     .read_address   (read_address),
-    .read_sample    (read_sample),
     .read_data      (read_data),
     .read_response  (read_response),
     .rst_n          (rst_n),
