@@ -14,7 +14,7 @@ got.
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
 | ID   | Severity | Failing case                       | Fix, or reason for none        | Covered by           | Status       |
 +======+==========+====================================+================================+======================+==============+
-| R1   | High     | The west link goes down at beat 20 | A link change is a section     | Bench run links.     | not yet run  |
+| R1   | High     | The west link goes down at beat 20 | A link change is a section     | Bench run links.     | links PASS   |
 |      |          | of a 100-beat EB section that is   | event. The parser ends the     | Model check: every   |              |
 |      |          | already leaving in bypass. No      | open section short at          | egress packet is     |              |
 |      |          | tlast follows, the east tx stays   | link-down and discards up to   | whole or ended       |              |
@@ -27,8 +27,8 @@ got.
 |      |          | packet cut by its own link sends   |                                |                      |              |
 |      |          | its tail without a header.         |                                |                      |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| R2   | High     | A 16-cycle core reset in           | After a core reset each parser | Bench run            | not yet run  |
-|      |          | mid-traffic. The first rx beat     | discards up to and including   | core_reset, with an  |              |
+| R2   | High     | A 16-cycle core reset in           | After a core reset each parser | Bench run            | core_reset   |
+|      |          | mid-traffic. The first rx beat     | discards up to and including   | core_reset, with an  | PASS         |
 |      |          | after it is beat 57 of 100 and is  | the next tlast, each insert    | access in the first  |              |
 |      |          | parsed as a header, the insert     | port discards records until a  | cycle after the      |              |
 |      |          | port restarts on PRB 6 of 10, and  | header, and each egress sends  | reset.               |              |
@@ -37,8 +37,8 @@ got.
 |      |          | the next hop sees two sections     |                                |                      |              |
 |      |          | under one header.                  |                                |                      |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| R3   | High     | The drop sink holds ready low for  | Units ahead of the merge       | Bench run            | not yet run  |
-|      |          | 8 cycles. The stall reaches the    | buffer never stall. The parser | drop_ready, with     |              |
+| R3   | High     | The drop sink holds ready low for  | Units ahead of the merge       | Bench run            | drop_ready   |
+|      |          | 8 cycles. The stall reaches the    | buffer never stall. The parser | drop_ready, with     | PASS         |
 |      |          | ring input register, which cannot  | has an input buffer of at      | gaps shorter and     |              |
 |      |          | stall, and 5 beats are             | least 4 beats and the drop     | longer than the FIFO |              |
 |      |          | overwritten, which splits the next | port a FIFO of 8 records. A    | and bursts at every  |              |
@@ -46,29 +46,31 @@ got.
 |      |          | also needs about 35 bytes of       | full FIFO is ended short or    |                      |              |
 |      |          | parser slack with ready high.      | discarded and counted.         |                      |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| R4   | High     | At W = 8 with a 16-byte header,    | Latency is defined per egress  | Bench run latency,   | not yet run  |
+| R4   | High     | At W = 8 with a 16-byte header,    | Latency is defined per egress  | Bench run latency,   | latency PASS |
 |      |          | PRB 0 ends in the second ingress   | beat from the last ingress     | which prints the     |              |
 |      |          | beat. With beats in cycles 4 and 8 | beat whose bytes it carries,   | latency figure held  |              |
 |      |          | of the 5-in-8 pattern the first    | with equal widths, no inserts  | by the goal of 19.   |              |
-|      |          | egress beat waits 4 cycles and     | and every burst phase. The     |                      |              |
-|      |          | takes 20 cycles against 19. At     | stages sum to 14 cycles, with  |                      |              |
+|      |          | egress beat waits 4 cycles and     | and every burst phase. The     | Measured 18.         |              |
+|      |          | takes 20 cycles against 19. At     | stages sum to 13 cycles, with  |                      |              |
 |      |          | W = 16 bunched beats are held by   | the verdict applied in the     |                      |              |
-|      |          | the egress limit, giving 21. The   | decompressor and a one-cycle   |                      |              |
-|      |          | plan also claimed that the egress  | merge bypass, which leaves 5   |                      |              |
-|      |          | adds no delay.                     | for the egress limit and the   |                      |              |
+|      |          | the egress limit, giving 21. The   | decompressor, a one-cycle      |                      |              |
+|      |          | plan also claimed that the egress  | merge bypass and the egress    |                      |              |
+|      |          | adds no delay.                     | decision loading the ring      |                      |              |
+|      |          |                                    | output register, which leaves  |                      |              |
+|      |          |                                    | 6 for the egress limit and the |                      |              |
 |      |          |                                    | PRB wait. The claim is         |                      |              |
 |      |          |                                    | withdrawn.                     |                      |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| R5   | High     | A 1-PRB passing section is         | A section is a header record   | Bench runs buffer    | not yet run  |
-|      |          | buffered during an insert, and a   | of 384 bits (tag bit 31)       | (1-PRB sections      |              |
-|      |          | 1-PRB section is inserted. Each    | followed by its PRB records,   | through the buffer), |              |
+| R5   | High     | A 1-PRB passing section is         | A section is a header record   | Bench runs buffer    | buffer PASS  |
+|      |          | buffered during an insert, and a   | of 384 bits (tag bit 31)       | (1-PRB sections      | rules PASS   |
+|      |          | 1-PRB section is inserted. Each    | followed by its PRB records,   | through the buffer), | inserts PASS |
 |      |          | has one 32-bit tag with 30 free    | in the buffer and on both      | rules (dropped) and  |              |
 |      |          | bits, but its header needs at      | local ports. Admission counts  | inserts (inserted).  |              |
 |      |          | least 64. Storing headers beside   | the header record.             |                      |              |
 |      |          | the buffer would cost about 32,000 |                                |                      |              |
 |      |          | flip-flops.                        |                                |                      |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| R6   | Medium   | Back-to-back 24-PRB passing        | An insert starts only in a     | Bench run inserts    | not yet run  |
+| R6   | Medium   | Back-to-back 24-PRB passing        | An insert starts only in a     | Bench run inserts    | inserts PASS |
 |      |          | sections and no drops. Each insert | gap, when the buffer is empty  | (full ring with a    |              |
 |      |          | pushes one passing section into    | and no passing section is in   | waiting insert       |              |
 |      |          | the buffer, which never drains at  | progress or waiting at the     | source, no passing   |              |
@@ -77,7 +79,7 @@ got.
 |      |          | on every insert costs a passing    |                                | insert starts only   |              |
 |      |          | section.                           |                                | in a gap.            |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| R7   | Medium   | At LANES = 6 a 100-PRB section at  | Below 12 lanes the neighbors   | None for pacing, as  | not yet run  |
+| R7   | Medium   | At LANES = 6 a 100-PRB section at  | Below 12 lanes the neighbors   | None for pacing, as  | random PASS  |
 |      |          | the 5-in-8 cadence leaves a 38-PRB | would pace the ring and an     | LANES = 6 is not     |              |
 |      |          | backlog ahead of the merge buffer, | overrun would end the section  | built. Rx overrun in |              |
 |      |          | which has no storage there, so the | short. Only LANES = 12 is      | bench run random.    |              |
@@ -108,7 +110,7 @@ got.
 |      |          |                                    | are held within 30 ps of the   |                      |              |
 |      |          |                                    | mean.                          |                      |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| S1   | High     | An insert source that pauses       | The insert port counts idle    | Bench run inserts.   | not yet run  |
+| S1   | High     | An insert source that pauses       | The insert port counts idle    | Bench run inserts.   | inserts PASS |
 |      |          | mid-section blocks its direction.  | cycles with ready high over an |                      |              |
 |      |          | With EB at full rate, a 100-PRB    | open section and at            |                      |              |
 |      |          | insert whose source stops after 10 | numPrb + 16 ends it short with |                      |              |
@@ -118,8 +120,8 @@ got.
 |      |          | then discarded, and a restart with | that section short and starts  |                      |              |
 |      |          | a new header is undefined.         | its own.                       |                      |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| S2   | High     | During wrap, local inserts         | While a port carries wrapped   | Bench runs inserts   | not yet run  |
-|      |          | displace passing traffic. With the | traffic, the other direction   | and links. Model     |              |
+| S2   | High     | During wrap, local inserts         | While a port carries wrapped   | Bench runs inserts   | inserts PASS |
+|      |          | displace passing traffic. With the | traffic, the other direction   | and links. Model     | links PASS   |
 |      |          | east link down, EB wraps onto the  | starts an insert only when no  | check: an insert     |              |
 |      |          | west egress and fills it. WB has   | wrapped section is in progress | starts only in a     |              |
 |      |          | no ring ingress, so its merge      | or waiting there and the       | gap.                 |              |
@@ -129,22 +131,22 @@ got.
 |      |          | overflows after about              |                                |                      |              |
 |      |          | 1,280 cycles.                      |                                |                      |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| S3   | High     | After a core reset the next hop    | The egress sends the closing   | Bench runs           | not yet run  |
-|      |          | can stay blocked, because the      | beat as soon as the reset ends | core_reset and       |              |
-|      |          | closing beat waits for traffic to  | with the link up, and whenever | links. Model check:  |              |
+| S3   | High     | After a core reset the next hop    | The egress sends the closing   | Bench runs           | core_reset   |
+|      |          | can stay blocked, because the      | beat as soon as the reset ends | core_reset and       | PASS         |
+|      |          | closing beat waits for traffic to  | with the link up, and whenever | links. Model check:  | links PASS   |
 |      |          | send.                              | the link comes up, whether or  | no section beat      |              |
 |      |          |                                    | not a section waits.           | falls into the next  |              |
 |      |          |                                    |                                | hop's                |              |
 |      |          |                                    |                                | resynchronization.   |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
-| S4   | Medium   | The 5-cycle latency margin is      | The 14 stages are a hard       | Bench run latency,   | not yet run  |
-|      |          | fully used at W = 16, where the    | limit, and no stage may be     | held by the goal of  |              |
-|      |          | egress beat that carries a PRB's   | added during timing closure.   | 19 cycles.           |              |
-|      |          | exponent waits for the PRB to      | The latency run sweeps every   |                      |              |
-|      |          | complete and the 5-in-8 limit      | burst phase at W = 8 and       |                      |              |
-|      |          | holds the bunched beats. One added | W = 16.                        |                      |              |
-|      |          | register misses the 19-cycle       |                                |                      |              |
-|      |          | budget.                            |                                |                      |              |
+| S4   | Medium   | The 5-cycle latency margin is      | The egress decision loads the  | Bench run latency,   | latency PASS |
+|      |          | fully used at W = 16, where the    | ring output register, so 13    | held by the goal of  |              |
+|      |          | egress beat that carries a PRB's   | stages remain, and they are a  | 19 cycles. Measured  |              |
+|      |          | exponent waits for the PRB to      | hard limit: no stage may be    | 18.                  |              |
+|      |          | complete and the 5-in-8 limit      | added during timing closure.   |                      |              |
+|      |          | holds the bunched beats. One added | The latency run sweeps every   |                      |              |
+|      |          | register misses the 19-cycle       | burst phase at W = 8 and       |                      |              |
+|      |          | budget.                            | W = 16.                        |                      |              |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
 
 The review also found the following sound: the macro area of 18,258 µm² and

@@ -221,6 +221,14 @@ of a packet carries no bytes and only ends the packet. Bytes after the last PRB
 and up to tlast are ignored, so a long packet is not an error. A header with
 numPrb = 0 is malformed, and the parser discards the whole packet up to its
 tlast and counts it in DISCARD_SECTIONS. No record of it leaves the parser.
+A packet that ends before its 16-byte header is complete starts no section,
+is not counted and leaves no record.
+
+A short packet gives two records (its header and its end marker) for as few
+as one beat, so a sustained run of one-beat short packets can bring more
+records than the parser's one per cycle even within 5 beats in 8. The input
+buffer then overflows, and the overflow rule of section 3 applies to the
+section open at that moment.
 
 A closing beat is a one-beat packet with tkeep all zero and tlast, sent with
 tdata zero. A receiver starts no section on it, but its tlast ends

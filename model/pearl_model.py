@@ -297,6 +297,16 @@ EV_RESET_DONE = 11   # waits for the end of a core reset
 EV_REGISTERS = 12    # register map checks of the testbench
 EV_COUNT_READS = 13  # counter reads beside the streams
 EV_DROP_HOLD = 14    # direction, cycles: a drop ready gap whose outcome is exact
+EV_SEEN = 15         # key: the section has left whole by this barrier
+EV_COUNT_MARK = 16   # reads every counter as the base of later increments
+EV_COUNT_DELTA = 17  # address, increment since the mark
+
+# Replaced by the model with the counters' values at its barrier, or with
+# their increments since the last mark
+COUNTER_CHECK = 0x100  # direction, first counter, number of counters
+COUNTER_MARK = 0x101
+COUNTER_DELTA = 0x102  # direction, first counter, number of counters
+COUNTER_BASE = {EB: 0x040, WB: 0x060}
 
 
 class Section:
@@ -316,6 +326,7 @@ class Section:
         self.ingress_width = None
         self.insert = False
         self.drop_lost = False
+        self.cut = False
 
 
 # ----------------------------------------------------------------------
@@ -323,7 +334,8 @@ class Section:
 # ----------------------------------------------------------------------
 
 class Engine:
-    def __init__(self):
+    def __init__(self, cuts=()):
+        self.cuts = set(cuts)
         self.width = {WEST: 8, EAST: 8}
         self.rules = Rules()
         self.link = {WEST: True, EAST: True}
@@ -332,6 +344,7 @@ class Engine:
         self.parsers = {WEST: self.new_parser(), EAST: self.new_parser()}
         self.inserts = [{"open": None, "discarding": True} for _ in range(2)]
         self.segment = 0
+        self.mark = [[0] * 6 for _ in range(2)]
 
     def count(self, direction, which):
         self.counters[direction][which] += 1
@@ -477,6 +490,11 @@ class Engine:
         if section.tx_port is not None and not section.alternate:
             self.count(section.direction, TX)
 
+        # the port's link falls while this packet is sent
+        if section.tx_port is not None and section.key in self.cuts:
+            section.cut = True
+            self.count(section.direction, DISCARD)
+
     # ------------------------------------------------------------------
     # Insert port
     # ------------------------------------------------------------------
@@ -522,6 +540,18 @@ class Engine:
             self.end_short(section)
             state["open"] = None
 
+    def counter_reads(self, event):
+        direction, first, number = event[1], event[2], event[3]
+        reads = []
+        for which in range(first, first + number):
+            address = COUNTER_BASE[direction] + 4 * which
+            value = self.counters[direction][which]
+            if event[0] == COUNTER_DELTA:
+                reads.append((EV_COUNT_DELTA, address, value - self.mark[direction][which]))
+            else:
+                reads.append((EV_READ, address, value, 0xFFFFFFFF))
+        return reads
+
     # ------------------------------------------------------------------
     # Whole scenario
     # ------------------------------------------------------------------
@@ -563,7 +593,17 @@ class Engine:
                         self.insert_record(direction, entry)
                     insert_position[direction] += 1
             if segment < len(barriers):
+                events = []
                 for event in barriers[segment]:
+                    if event[0] in (COUNTER_CHECK, COUNTER_DELTA):
+                        events += self.counter_reads(event)
+                    elif event[0] == COUNTER_MARK:
+                        self.mark = [list(values) for values in self.counters]
+                        events.append((EV_COUNT_MARK,))
+                    else:
+                        events.append(event)
+                barriers[segment][:] = events
+                for event in events:
                     self.apply(event)
         return self.sections
 

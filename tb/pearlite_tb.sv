@@ -12,7 +12,7 @@ module pearlite_tb;
 
   localparam int RX_DEPTH    = 8192;
   localparam int INS_DEPTH   = 2048;
-  localparam int TX_DEPTH    = 8192;
+  localparam int TX_DEPTH    = 16384;
   localparam int DROP_DEPTH  = 4096;
   localparam int EVENT_DEPTH = 1024;
   localparam int PACKET_MAX  = 12800;
@@ -44,6 +44,9 @@ module pearlite_tb;
   localparam int EV_REGISTERS   = 12;
   localparam int EV_COUNT_READS = 13;
   localparam int EV_DROP_HOLD   = 14;
+  localparam int EV_SEEN        = 15;
+  localparam int EV_COUNT_MARK  = 16;
+  localparam int EV_COUNT_DELTA = 17;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -60,6 +63,12 @@ module pearlite_tb;
   localparam int CLOSING_LIMIT   = 24;
   localparam int SAFE_DROP_GAP   = 5;
   localparam int WATCHDOG_CYCLES = 60000;
+
+  // A passing section that entered this many cycles before an insert header
+  // was taken must leave ahead of the insert: its own direction's (gap rule)
+  // or the other direction's wrapped onto the insert's port.
+  localparam int GAP_MARGIN  = 16;
+  localparam int WRAP_MARGIN = 40;
 
   // ====================================================================
   // Device under test
@@ -367,6 +376,9 @@ module pearlite_tb;
   longint life_start [int];
   longint life_end [int];
   longint rx_beat_time [longint];
+  longint insert_taken [int];
+  longint tx_begin [int];
+  int     tx_port_of [int];
   longint header_time [2][$];
 
   // Returns the kinds of windows that meet a section's life, widened by the
@@ -498,7 +510,10 @@ module pearlite_tb;
     ready = (direction == EB) ? ins_ready[EB] : ins_ready[WB];
     if (ins_presenting[direction] && ready === 1'b1) begin
       entry = ins_entry(direction, ins_index[direction]);
-      if (entry[415]) ins_key[direction] = header_key(entry[127:0]);
+      if (entry[415]) begin
+        ins_key[direction] = header_key(entry[127:0]);
+        insert_taken[ins_key[direction]] = cycle;
+      end
       if (!life_start.exists(ins_key[direction])) life_start[ins_key[direction]] = cycle;
       life_end[ins_key[direction]] = cycle;
       ins_presenting[direction] = 1'b0;
@@ -883,7 +898,11 @@ module pearlite_tb;
     end
   endtask
 
+  logic [31:0] count_mark [12];
+
   task automatic run_event(logic [127:0] event_word, int barrier);
+    logic [31:0] data;
+    logic [1:0]  response;
     int kind;
     int a;
     int b;
@@ -920,6 +939,20 @@ module pearlite_tb;
         else measure_stop = cycle + 1;
       end
       EV_READ: check_read(12'(a), 32'(b), OKAY, 32'(c));
+      EV_COUNT_MARK: begin
+        for (int i = 0; i < 12; i++) begin
+          axi_read(12'h040 + 12'(32 * (i / 6) + 4 * (i % 6)), count_mark[i], response);
+        end
+      end
+      EV_COUNT_DELTA: begin
+        axi_read(12'(a), data, response);
+        data = data - count_mark[(a - 'h40) / 32 * 6 + (a % 32) / 4];
+        if (response !== OKAY || data != 32'(b)) begin
+          mismatch($sformatf("port axil read 0x%03x: expected an increment of %0d since the mark, got %0d (response %b)",
+                             a, b, data, response));
+        end
+      end
+      EV_SEEN: check_sent(a, barrier);
       EV_DROP_RANDOM: begin
         drop_random_percent[a] = b;
         drop_random_longest[a] = c;
@@ -1117,6 +1150,7 @@ module pearlite_tb;
   logic         link_seen [2];
   longint       link_down_edge [2];
   logic         expect_closing [2];
+  logic         closing_grace [2];
   longint       expect_since [2];
   logic         reset_seen = 1'b0;
   logic         checks_armed = 1'b0;
@@ -1134,6 +1168,7 @@ module pearlite_tb;
   int           marker_ends [2];
   int           unnamed_cuts = 0;
   int           latency_max = 0;
+  int           latency_by_width [int];
   longint       latency_at = 0;
   string        latency_where = "";
 
@@ -1185,10 +1220,10 @@ module pearlite_tb;
   endtask
 
   task automatic judge(int key, int direction, int outcome, int prbs, int nominal_outcome,
-                       int nominal_prbs, int kinds, string place);
+                       int nominal_prbs, int kinds, string place, logic exact = 1'b0);
     int hits;
     if (outcome == nominal_outcome && prbs == nominal_prbs) return;
-    hits = window_hits(key, kinds);
+    hits = exact ? 0 : window_hits(key, kinds);
     if (hits == 0) begin
       mismatch($sformatf("%s %s: expected %s, got %s", place, key_name(key),
                          outcome_name(nominal_outcome, nominal_prbs), outcome_name(outcome, prbs)));
@@ -1242,6 +1277,10 @@ module pearlite_tb;
                           packet_start[port], cycle);
     slot = (port == own_port(direction)) ? 0 : 1;
     tx_start_cycle[direction].push_back(packet_start[port]);
+    if (!tx_begin.exists(key)) begin
+      tx_begin[key] = packet_start[port];
+      tx_port_of[key] = port;
+    end
     if (seen_tx.exists(key)) begin
       mismatch($sformatf("%s %s: section sent a second time", place, key_name(key)));
       return;
@@ -1294,18 +1333,25 @@ module pearlite_tb;
     nominal = int'(word[35:32]);
     nominal_outcome = word[36] ? OUTCOME_SHORT : OUTCOME_COMPLETE;
     nominal_prbs = word[36] ? int'(word[47:40]) : int'(expected[7]);
+    if (word[99]) begin
+      nominal_outcome = OUTCOME_CUT;
+      nominal_prbs = 0;
+    end
     if (nominal == 0 || (nominal == 1) != (slot == 0)) begin
       nominal_outcome = 0;
       nominal_prbs = 0;
     end
     judge(key, direction, outcome, prbs, nominal_outcome, nominal_prbs,
-          WINDOW_LINK | WINDOW_RESET | WINDOW_RATE, place);
+          WINDOW_LINK | WINDOW_RESET | WINDOW_RATE, place, word[104]);
 
     if (outcome == OUTCOME_COMPLETE && slot == 0 && word[96]) begin
       for (int b = 0; b < packet_beats[port]; b++) begin
         if (rx_beat_time.exists({key, 10'(b)})) begin
           int latency;
           latency = int'(packet_beat_time[port][b] - rx_beat_time[{key, 10'(b)}]);
+          if (!latency_by_width.exists(width) || latency > latency_by_width[width]) begin
+            latency_by_width[width] = latency;
+          end
           if (latency > latency_max) begin
             latency_max = latency;
             latency_at = packet_beat_time[port][b];
@@ -1314,6 +1360,12 @@ module pearlite_tb;
           end
         end
       end
+    end
+  endtask
+
+  task automatic check_sent(int key, int barrier);
+    if (!seen_tx.exists(key) || seen_tx[key] != OUTCOME_COMPLETE) begin
+      mismatch($sformatf("tx %s: not sent whole by barrier %0d", key_name(key), barrier));
     end
   endtask
 
@@ -1353,6 +1405,10 @@ module pearlite_tb;
       // link changes as the block samples them
       if (link_seen[port] && !link_up[port]) begin
         link_down_edge[port] = cycle;
+
+        // A closing beat still due when the link falls may leave within the
+        // pin registers' lag, as a data beat may.
+        closing_grace[port] = expect_closing[port];
         expect_closing[port] = 1'b0;
       end
       if (!link_seen[port] && link_up[port]) begin
@@ -1382,7 +1438,10 @@ module pearlite_tb;
                                port == WEST ? "west" : "east"));
           end
         end else if (!packet_open[port] && tx_last[port] && tx_keep[port] == 0) begin
-          mismatch($sformatf("port %s tx: closing beat where none is due", port == WEST ? "west" : "east"));
+          if (!closing_grace[port] || cycle > link_down_edge[port] + LINK_LAG) begin
+            mismatch($sformatf("port %s tx: closing beat where none is due", port == WEST ? "west" : "east"));
+          end
+          closing_grace[port] = 1'b0;
           valid = 1'b0;
         end
       end
@@ -1584,6 +1643,48 @@ module pearlite_tb;
   // End of run
   // ====================================================================
 
+  function automatic logic window_between(longint first, longint last, int kinds);
+    foreach (window_start[i]) begin
+      if ((window_kind[i] & kinds) != 0 && window_start[i] <= last && window_end[i] >= first) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Passing sections that were at the merge, in its buffer or waiting at
+  // the egress when an insert header was taken leave ahead of the insert.
+  task automatic insert_order_checks();
+    foreach (insert_taken[i]) begin
+      int     insert;
+      int     port;
+      int     direction;
+      longint taken;
+      insert = i;
+      if (!tx_begin.exists(insert) || seen_tx[insert] == OUTCOME_CUT) continue;
+      port = tx_port_of[insert];
+      direction = key_direction(insert);
+      taken = insert_taken[insert];
+      foreach (tx_begin[p]) begin
+        int passing;
+        int margin;
+        passing = p;
+        if (((passing >>> 24) & 2) != 0 || tx_port_of[passing] != port) continue;
+        if (!life_start.exists(passing)) continue;
+        if (key_direction(passing) == direction) begin
+          margin = GAP_MARGIN;
+        end else if (port == own_port(direction) && port != own_port(key_direction(passing))) begin
+          margin = WRAP_MARGIN;
+        end else begin
+          continue;
+        end
+        if (life_start[passing] > taken - margin || tx_begin[passing] < tx_begin[insert]) continue;
+        if (window_between(life_start[passing] - 8, tx_begin[insert] + 8, WINDOW_LINK | WINDOW_RESET)) continue;
+        mismatch($sformatf("port %s tx %s: sent at cycle %0d ahead of %s, which came in at cycle %0d before the insert header was taken at %0d",
+                           port == WEST ? "west" : "east", key_name(insert), tx_begin[insert],
+                           key_name(passing), life_start[passing], taken));
+      end
+    end
+  endtask
+
   task automatic final_checks();
     logic [287:0] word;
     logic [447:0] drop_word;
@@ -1613,7 +1714,7 @@ module pearlite_tb;
           mismatch($sformatf("%s: section neither dropped nor sent", key_name(key)));
         end
       end else if (word[35:32] != 0 && !seen_tx.exists(key)) begin
-        if (word[38] || window_hits(key, WINDOW_LINK | WINDOW_RESET | WINDOW_RATE) != 0) begin
+        if (!word[104] && (word[38] || window_hits(key, WINDOW_LINK | WINDOW_RESET | WINDOW_RATE) != 0)) begin
           deviations[direction]++;
           if ((window_hits(key, WINDOW_RATE) & WINDOW_RATE) != 0) rate_deviations[direction]++;
           $display("note: tx %s: missing, inside a disruption window or an overflow", key_name(key));
@@ -1640,6 +1741,8 @@ module pearlite_tb;
       mismatch($sformatf("drop FIFO overflow never ended a section with a marker (EB %0d, WB %0d)",
                          marker_ends[EB], marker_ends[WB]));
     end
+
+    insert_order_checks();
 
     // counters, once every section has left
     while (count_reads_running) @(negedge clk);
@@ -1754,6 +1857,7 @@ module pearlite_tb;
       link_seen[i] = 1'b1;
       link_down_edge[i] = -1;
       expect_closing[i] = 1'b0;
+      closing_grace[i] = 1'b0;
       expect_since[i] = 0;
       last_drop_sequence[i] = 0;
       tx_started[i] = 0;
@@ -1803,6 +1907,7 @@ module pearlite_tb;
                              port == WEST ? "west" : "east", rx_held[port]));
         end
       end
+      foreach (latency_by_width[w]) $display("largest latency at W = %0d: %0d cycles", w, latency_by_width[w]);
       $display("largest latency %0d cycles, out at cycle %0d: %s", latency_max, latency_at, latency_where);
       $display("FIGURE latency_cycles %0d", latency_max);
     end
