@@ -17,13 +17,22 @@ FLOW_COMMON  := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS) tools/tools.mk
 
 OPENROAD     := openroad -no_init -threads 4 -exit
 PLACED_DEF   := $(FLOW_DIR)/place.def
+FINAL_DEF    := $(FLOW_DIR)/final.def
+GDS          := $(FLOW_DIR)/pearlite.gds
 PICTURE      := $(FLOW_DIR)/pearlite_place.png
+ROUTED_PICTURE := $(FLOW_DIR)/pearlite_route.png
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF_CONFIG := signoff/pearlite.toml
+
+# Four jobs keep a whole sign-off run of this block near 30 GB
+SIGNOFF_JOBS   := 4
 
 export FLOW_BUILD   := $(FLOW_DIR)
 export NETLIST      := $(SYNTH_DIR)/pearlite.v
 export FLOW_THREADS := $(LAYOUT_THREADS)
 
-.PHONY: all synth floorplan pdn scan place flow check picture clean
+.PHONY: all synth floorplan pdn scan place cts route eco gds flow check picture \
+        check-cts check-final picture-final ci-flow signoff clean
 
 all: flow check picture
 
@@ -64,7 +73,6 @@ synth:
 # ----------------------------------------------------------------------
 
 # Each stage reads the database of the one before and writes its own.
-# Clock tree, routing and ECO stages follow place in the same way.
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOW_DIR)/floorplan.hash,$(SYNTH_DIR)/synth.hash flow/floorplan.tcl $(FLOW_COMMON),\
@@ -82,7 +90,24 @@ place: scan
 	$(call stage,place,$(FLOW_DIR)/place.hash,$(FLOW_DIR)/scan.hash flow/place.tcl $(FLOW_COMMON),\
 	    $(FLOW_DIR)/place.odb,$(ROUTER_RUN) flow/place.tcl)
 
-flow: place
+cts: place
+	$(call stage,cts,$(FLOW_DIR)/cts.hash,$(FLOW_DIR)/place.hash flow/cts.tcl $(FLOW_COMMON),\
+	    $(FLOW_DIR)/cts.odb,$(ROUTER_RUN) flow/cts.tcl)
+
+route: cts
+	$(call stage,route,$(FLOW_DIR)/route.hash,$(FLOW_DIR)/cts.hash flow/route.tcl $(FLOW_COMMON),\
+	    $(FLOW_DIR)/route.odb,$(ROUTER_RUN) flow/route.tcl)
+
+eco: route
+	$(call stage,eco,$(FLOW_DIR)/eco.hash,$(FLOW_DIR)/route.hash flow/eco.tcl $(FLOW_COMMON),\
+	    $(FLOW_DIR)/eco.odb,$(ROUTER_RUN) flow/eco.tcl)
+
+# The routed DEF is merged with the cell layouts by KLayout
+gds: eco
+	$(call stage,gds,$(FLOW_DIR)/gds.hash,$(FLOW_DIR)/eco.hash flow/gds.py,\
+	    $(GDS),$(KLAYOUT_PYTHON) flow/gds.py $(FINAL_DEF) $(GDS))
+
+flow: gds
 
 # ----------------------------------------------------------------------
 # Checks and picture
@@ -95,5 +120,161 @@ check: place
 picture: place
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
+# Clock trees at both corners, on the placed tree and on the final layout
+check-cts: cts
+	LAYOUT_DEF=$(FLOW_DIR)/cts.def CLOCK_CORNER=SS $(OPENROAD) scripts/clock_tree.tcl
+	LAYOUT_DEF=$(FLOW_DIR)/cts.def CLOCK_CORNER=FF $(OPENROAD) scripts/clock_tree.tcl
+
+# Every check runs, and the target fails if any did.
+check-final: eco
+	@status=0; \
+	LAYOUT_DEF=$(FINAL_DEF) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	LAYOUT_DEF=$(FINAL_DEF) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD) scripts/vt_mix.tcl || status=1; \
+	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+picture-final: eco
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# ----------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------
+
+# The flow through detailed routing, held to the router's figures and
+# the open items in signoff/pending
+ci-flow: route
+	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending
+
+# The whole sign-off run and the project's own checks, all of which run
+# even if one before them fails
+signoff: flow
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory check-final picture-final || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(LOG_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds \
+	    $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(LOG_DIR)
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+# The default is the database of the last layout stage that exists, in
+# the order of EQUIV_STAGES, written out as Verilog by the router. A
+# database older than the one before it is left from an earlier run and
+# ends the search. Any netlist or database can be given instead (make
+# equiv EQUIV_NETLIST=build/synth/pearlite.v), and then only synthesis
+# is brought up to date for its stages.
+EQUIV_DIR     := $(BUILD)/equiv
+EQUIV_STAGES  := scan place cts route eco
+EQUIV_NETLIST ?=
+
+.PHONY: equiv
+
+equiv: $(if $(EQUIV_NETLIST),synth,flow)
+	@netlist="$(EQUIV_NETLIST)"; \
+	if [ -z "$$netlist" ]; then \
+	    for stage in $(EQUIV_STAGES); do \
+	        database=$(FLOW_DIR)/$$stage.odb; \
+	        if [ ! -f $$database ] || [ -n "$$netlist" -a $$database -ot "$$netlist" ]; then break; fi; \
+	        netlist=$$database; \
+	    done; \
+	fi; \
+	if [ -z "$$netlist" ]; then echo "equiv: no layout database to prove"; exit 1; fi; \
+	mkdir -p $(EQUIV_DIR); \
+	$(EQUIV_RUN) $(RTL_LIST) $$netlist $(SYNTH_DIR)/stages $(EQUIV_DIR) $(EQUIV_THREADS) $(EQUIV_BUDGET)
+
+# ----------------------------------------------------------------------
+# Scan shift and reset simulations
+# ----------------------------------------------------------------------
+
+# SCAN_NETLIST may name a routed netlist in place of the placed one,
+# and XCHECK_NETLIST names the netlist that xcheck-netlist runs.
+CHECK_DIR      := $(BUILD)/checks
+CELL_DIR       := $(CHECK_DIR)/cells
+KIT_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SRAM_MODELS    := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+SCAN_NETLIST   ?= $(CHECK_DIR)/pearlite_place.v
+SCAN_TABLE     := $(CHECK_DIR)/scan_chains.txt
+XCHECK_NETLIST ?= $(NETLIST)
+
+.PHONY: scan-sim xcheck xcheck-netlist
+
+# The kit models RVT cells only. Each Vt gets a renamed copy, without
+# the primitive tables, which only the kit's sequential cells use and
+# which tests/scan/seq_cells.v replaces.
+$(CELL_DIR)/cells.f: tests/scan/seq_cells.v
+	@mkdir -p $(CELL_DIR)
+	@rm -f $@.new
+	@for vt in L SL R; do \
+	    for model in $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	                 $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	                 $(KIT_VERILOG)/asap7sc7p5t_OA_RVT_TT_201020.v \
+	                 $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	                 $(KIT_VERILOG)/empty.v tests/scan/seq_cells.v; do \
+	        copy=$(CELL_DIR)/$${vt}_$$(basename $$model); \
+	        awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $$model \
+	            | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $$copy || exit 1; \
+	        grep -q '^module' $$copy || { echo "no cell models in $$model"; exit 1; }; \
+	        echo $$copy >> $@.new; \
+	    done; \
+	done
+	@mv $@.new $@
+
+# A netlist of any layout stage's DEF, such as pearlite_final.v
+$(CHECK_DIR)/pearlite_place.v: place
+$(CHECK_DIR)/pearlite_%.v: $(FLOW_DIR)/%.def
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ $(OPENROAD) scripts/def_netlist.tcl > $(CHECK_DIR)/def_netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/def_netlist.log; exit 1; }
+
+scan-sim: $(SCAN_NETLIST) $(CELL_DIR)/cells.f
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_TABLE=$(SCAN_TABLE) $(OPENROAD) scripts/scan_chains.tcl \
+	    > $(CHECK_DIR)/scan_chains.log 2>&1 || { tail -n 5 $(CHECK_DIR)/scan_chains.log; exit 1; }
+	$(SIM_RUN) $(SIM_NETLIST) -f $(CELL_DIR)/cells.f $(SCAN_NETLIST) $(SRAM_MODELS) \
+	    tests/scan/scan_shift_tb.sv --top scan_shift_tb +chains=$(SCAN_TABLE)
+
+xcheck: $(CELL_DIR)/cells.f
+	$(SIM_RUN) $(RTL) $(SRAM_MODELS) $(CELL_DIR)/L_seq_cells.v tb/xcheck_tb.sv --top xcheck_tb
+
+xcheck-netlist: $(XCHECK_NETLIST) $(CELL_DIR)/cells.f
+	$(SIM_RUN) $(SIM_NETLIST) -f $(CELL_DIR)/cells.f $(XCHECK_NETLIST) $(SRAM_MODELS) \
+	    tb/xcheck_tb.sv --top xcheck_tb
+
+# ----------------------------------------------------------------------
+# Ordering model checks (outside CI)
+# ----------------------------------------------------------------------
+
+include formal/model.mk
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The bench, mutants and coverage run beside the flow, and the early
+# sign-off run starts as soon as the design is placed. Every part runs
+# and the target fails if any failed.
+CI_DIR     := $(BUILD)/ci
+CI_SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j 4
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_DIR); status=0; \
+	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function \
+	    > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory place check || status=1; \
+	early_job=""; \
+	if [ -f $(PLACED_DEF) ]; then \
+	    $(CI_SIGNOFF) --early $(PLACED_DEF) --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1 & early_job=$$!; \
+	fi; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/route.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	wait $$function_job || status=1; \
+	tail -n 12 $(CI_DIR)/function.log; \
+	if [ -n "$$early_job" ]; then wait $$early_job || status=1; tail -n 12 $(CI_DIR)/early.log; \
+	else echo "early sign-off: no placed design"; status=1; fi; \
+	exit $$status

@@ -86,7 +86,7 @@ set band_top     [expr {$band_bottom + $data_height}]
 
 # Each bank runs out from the centre column: the tag macro with its pin
 # channel, then three facing pairs of data macros (MY, channel, R0)
-# whose backs abut. The west bank is the east bank's mirror image.
+# whose backs nearly abut. The west bank is the east bank's mirror image.
 foreach bank {eb wb} side {-1 1} {
     set data [macros_of $bank $data_macro]
     set tag  [macros_of $bank $tag_macro]
@@ -109,12 +109,12 @@ foreach bank {eb wb} side {-1 1} {
             place_at $first  [expr {$edge - $data_width}] $band_bottom R0
             set edge [expr {$edge - $data_width - $pin_channel}]
             place_at $second [expr {$edge - $data_width}] $band_bottom MY
-            set edge [expr {$edge - $data_width}]
+            set edge [expr {$edge - $data_width - $macro_back_gap}]
         } else {
             place_at $first  $edge $band_bottom MY
             set edge [expr {$edge + $data_width + $pin_channel}]
             place_at $second $edge $band_bottom R0
-            set edge [expr {$edge + $data_width}]
+            set edge [expr {$edge + $data_width + $macro_back_gap}]
         }
     }
 }

@@ -37,6 +37,11 @@ set core_margin        2.16
 set macro_grid_y       2.16
 
 set pin_channel        6.0
+
+# Abutted macro backs leave their M4 obstructions 20 nm apart, under
+# the spacing rule, so pairs stand four sites apart.
+set macro_back_gap     0.216
+
 set centre_column      12.0
 set macro_halo         1.0
 set tap_distance       25
@@ -78,9 +83,41 @@ set scan_control_chains 1
 set place_density      0.68
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# SLVT buffers keep the insertion under its cap; they are under 2% of
+# the cells.
+set clock_root_buffer   BUFx24_ASAP7_75t_SL
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_skew_bound    35
+set clock_sink_slew     50
+
+# Buffers at the ctl_clk root bring its mean arrival to that of clk
+set control_delay_buffer BUFx2_ASAP7_75t_SL
+set control_delay_limit  16
+
+# The SRAM clock pins lead the mean flip-flop arrival by this much (ps),
+# each through a short chain of its own buffers beside the pin.
+set macro_clock_lead    40
+set macro_clock_buffer  BUFx4_ASAP7_75t_SL
+set macro_clock_reach   40.0
+
+set hold_margin         5
+set eco_hold_margin     15
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set supply_layers      {M8 M9}
+
+# Share of each layer's tracks that global routing keeps back for the
+# detailed router's pin access and vias
+set route_layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+
+# Each flavour's implant needs fillers of its own
+set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -25,16 +25,26 @@ read_lef $platform/lef/$tag_macro.lef
 # Timing views
 # ----------------------------------------------------------------------
 
-# The slow corner only: placement repairs setup, and hold is taken up
-# with the clock tree at the slow and fast corners.
-foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Placement times the slow corner alone. The clock tree and later stages
+# set timing_corners to {SS FF} before sourcing this file, so that hold
+# is repaired at both corners.
+if {![info exists timing_corners]} {
+    set timing_corners SS
 }
-read_liberty $platform/lib/NLDM/$data_macro.lib
-read_liberty $platform/lib/NLDM/$tag_macro.lib
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+    set scope [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$scope {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+        }
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty {*}$scope $platform/lib/NLDM/$data_macro.lib
+    read_liberty {*}$scope $platform/lib/NLDM/$tag_macro.lib
+}
 
 # ----------------------------------------------------------------------
 # Parasitics
@@ -74,8 +84,11 @@ proc read_constraints {} {
     # spare, and sign-off times it at the shift clock. The layout gives
     # it four cycles, so that repair builds a tree for its load and does
     # not chase its 40,000 pins at the functional clock.
-    set_multicycle_path 4 -setup -from [get_ports scan_en]
-    set_multicycle_path 3 -hold  -from [get_ports scan_en]
+    # Both counts are in cycles of the capturing clock. A hold count in
+    # launch cycles would put the hold edge of ctl_clk flip-flops 2.2 ns
+    # after the launch.
+    set_multicycle_path 4 -setup -end -from [get_ports scan_en]
+    set_multicycle_path 3 -hold  -end -from [get_ports scan_en]
 
     set_dont_use $::dont_use_cells
 }
