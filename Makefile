@@ -135,7 +135,7 @@ check-final: eco
 	exit $$status
 
 picture-final: eco
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(ROUTED_PICTURE) LAYOUT_VIEW=routed QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------
 # Continuous integration and sign-off

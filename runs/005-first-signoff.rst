@@ -1,11 +1,11 @@
-003 First sign-off of the routed block
+005 First sign-off of the routed block
 ======================================
 
 The constraints were first held to the locked limits by an early run on
 the placed DEF of the earlier netlist, and then the whole sign-off ran
-on the layout of make 4 (records 001 and 002). A whole run before it
+on the layout of make 4 (records 003 and 004). A whole run before it
 was stopped when its equivalence check failed on the scan chain tail
-fault that record 001 describes.
+fault that record 003 describes.
 
 Early run
 ---------

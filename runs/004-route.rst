@@ -1,4 +1,4 @@
-002 Global and detailed routing, fill and ECO
+004 Global and detailed routing, fill and ECO
 =============================================
 
 The route stage was first tried on the clock tree of trial D (record

@@ -1,4 +1,4 @@
-001 Clock trees, SRAM taps and hold repair
+003 Clock trees, SRAM taps and hold repair
 ==========================================
 
 The first clock tree stage was built in five trials (A to E) on one
