@@ -8,19 +8,19 @@ whose figures come from fresh extraction at each corner. TNS is for setup,
 hold is the worst hold slack at the corners loaded, and area is the cell
 area with the utilization of the core.
 
-=====  ========  ===============  =========  =======  ===========  ========  =========  ===================
-Run    Commit    Stage reached    WNS        TNS      Hold         Overflow  DRC        Area
-=====  ========  ===============  =========  =======  ===========  ========  =========  ===================
-001    dbe98ba   synthesis        -32 ps     n/a      n/a          n/a       n/a        19,623 µm², 120,850
-                                  (est.)                                                cells
-001    d79d302   placement        +47.5 ps   0        not judged   n/a       n/a        66.5%
-002    55782a7   synthesis        -128.5     n/a      n/a          n/a       n/a        111,031 cells
-                                  ps (ideal)
-003    bf258ee   clock tree       +1.6 ps    0        +6.7 ps      n/a       n/a        4,374 hold buffers
-004    bf258ee   detailed route   +24.1 ps   0        +5.3 ps      0         0 router   40,785 µm², 68%
-005    bf258ee   sign-off, whole  +40.7 ps   0        -5.5 ps FF   0         not        68%
+=====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
+Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC         Area
+=====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
+001    dbe98ba   synthesis        -32 ps       n/a    n/a          n/a       n/a         19,623 µm²,
+                                  (estimate)                                             120,850 cells
+001    d79d302   placement        +47.5 ps     0      not judged   n/a       n/a         66.5%
+002    55782a7   synthesis        -128.5 ps    n/a    n/a          n/a       n/a         111,031 cells
+                                  (ideal)
+003    bf258ee   clock tree       +1.6 ps      0      +6.7 ps      n/a       n/a         4,374 hold buffers
+004    bf258ee   detailed route   +24.1 ps     0      +5.3 ps      0         0 router    40,785 µm², 68%
+005    bf258ee   sign-off, whole  +40.7 ps     0      -5.5 ps FF   0         not         68%
                                   (SS)                                       finished
-=====  ========  ===============  =========  =======  ===========  ========  =========  ===================
+=====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal
 clocks and no wires (002), before any repair. The clock tree trials (A to E)
