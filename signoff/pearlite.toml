@@ -10,10 +10,15 @@ patience = 3
 # rising edges aligned, so they form one synchronous family.
 related_clocks = [["clk", "ctl_clk"]]
 
+# A layout kept apart from the working build can be judged with
+# -D build=FOLDER, which holds synth/ and flow/ as the flow writes them.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/pearlite.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/pearlite.gds"
+synth = "$build/synth/pearlite.v"
+def   = "$build/flow/final.def"
+gds   = "$build/flow/pearlite.gds"
 
 # ----------------------------------------------------------------------
 # Modes
