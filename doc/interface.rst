@@ -316,28 +316,25 @@ minimum outside delay is 0, so hold at a port is the register's own hold time
 with 8 ps of uncertainty. The budgets, and the driving cell and load that the
 chip presents at each group, are given in the following table.
 
-+-----------+---------+---------+----------+----------+----------+---------+
-| Group     | Clock   | Period  | Outside  | Inside   | Driving  | Load    |
-|           |         |         | delay    | budget   | cell     |         |
-+===========+=========+=========+==========+==========+==========+=========+
-| Ring      | clk     | 741 ps  | 296 ps   | 420 ps   | not yet  | not yet |
-|           |         |         |          |          | fixed    | fixed   |
-+-----------+---------+---------+----------+----------+----------+---------+
-| Local     | clk     | 741 ps  | 370 ps   | 346 ps   | not yet  | not yet |
-|           |         |         |          |          | fixed    | fixed   |
-+-----------+---------+---------+----------+----------+----------+---------+
-| AXI4-Lite | ctl_clk | 1482 ps | 667 ps   | 790 ps   | not yet  | not yet |
-|           |         |         |          |          | fixed    | fixed   |
-+-----------+---------+---------+----------+----------+----------+---------+
-| rst_n     | clk     | 741 ps  | 370 ps   | 346 ps   | not yet  | not yet |
-|           |         |         |          |          | fixed    | fixed   |
-+-----------+---------+---------+----------+----------+----------+---------+
-| ctl_rst_n | ctl_clk | 1482 ps | 741 ps   | 716 ps   | not yet  | not yet |
-|           |         |         |          |          | fixed    | fixed   |
-+-----------+---------+---------+----------+----------+----------+---------+
++-----------+---------+---------+----------+----------+-------------------+---------+
+| Group     | Clock   | Period  | Outside  | Inside   | Driving cell      | Load    |
+|           |         |         | delay    | budget   |                   |         |
++===========+=========+=========+==========+==========+===================+=========+
+| Ring      | clk     | 741 ps  | 296 ps   | 420 ps   | BUFx4_ASAP7_75t_L | 4 fF    |
++-----------+---------+---------+----------+----------+-------------------+---------+
+| Local     | clk     | 741 ps  | 370 ps   | 346 ps   | BUFx4_ASAP7_75t_L | 4 fF    |
++-----------+---------+---------+----------+----------+-------------------+---------+
+| AXI4-Lite | ctl_clk | 1482 ps | 667 ps   | 790 ps   | BUFx4_ASAP7_75t_L | 4 fF    |
++-----------+---------+---------+----------+----------+-------------------+---------+
+| rst_n     | clk     | 741 ps  | 296 ps   | 420 ps   | BUFx4_ASAP7_75t_L |         |
++-----------+---------+---------+----------+----------+-------------------+---------+
+| ctl_rst_n | ctl_clk | 1482 ps | 296 ps   | 1161 ps  | BUFx4_ASAP7_75t_L |         |
++-----------+---------+---------+----------+----------+-------------------+---------+
 
-The link_up inputs belong to the ring group. Each reset is given half of its
-clock's period outside the block. ``scan_en`` is a constant in each mode and
+The link_up inputs belong to the ring group. Each reset is given the ring
+budget outside the block, because ctl_rst_n also clears the section counters
+in the clk domain, where it is timed as a path of one clk period. The driving
+cell also drives the clock ports. ``scan_en`` is a constant in each mode and
 is not timed. ``scan_in`` and ``scan_out`` bits 0 to 14 belong to the core
 chains and are timed against clk, and bit 15 belongs to the control chain and
 is timed against ctl_clk. In the functional mode they take the local ports'

@@ -637,6 +637,20 @@ about 40 ps early on purpose. What remains, 50 - 40 + 8 = 18 ps with the hold
 uncertainty, is covered by the launching flip-flop's clock-to-output and its
 wire. The early clock also gives the read path 40 ps more. The offset is
 reported beside the skew, and the skew figure covers the flip-flops only.
+The lead is set at SS, where each macro's clock pin is fed by a short chain
+of its own buffers from a tap of the register tree. The chains are sized in
+ps, so the lead shrinks with the cells at FF (about 18 to 31 ps), and the
+hold repair covers the rest there.
+
+The ctl_clk tree is shorter than the clk tree, so buffers between the
+ctl_clk port and its tree root bring the mean arrival of its flip-flops to
+that of clk. Paths between the two clocks then need no hold padding for a
+difference of tree depth.
+
+The scan chains are first stitched by location after global placement. After
+the clock tree is built, each chain keeps its flip-flops but is walked again
+leaf buffer by leaf buffer, so that most links join flip-flops on one leaf
+and need no hold buffer. The last flip-flop of each chain stays last.
 
 -----------------
 13 Timing budgets
@@ -660,7 +674,10 @@ AXI4-Lite   1482 ps  667 ps          25 ps        790 ps
 
 The inside budget is spent on the wire and buffer, OCV and the register's own
 clock-to-output or setup. The minimum port delay is 0, so hold at a port is
-against the register's own hold time. The uncertainty is 25 ps for setup and
+against the register's own hold time. That 0 counts from the mean arrival,
+with no common clock path shared with the outside launch, so an input
+register whose own clock arrives later than the mean needs hold padding at
+FF, which the ECO stage adds. The uncertainty is 25 ps for setup and
 8 ps for hold. Setup is timed at SS with 5% OCV, and hold at SS and FF.
 
 A buffer read spends 218 ps of the period in the macro's clock-to-output (an
@@ -723,6 +740,12 @@ A bank is at least 141 µm wide: three facing pairs of 256x128 macros take
 6 x 16.72 + 3 x 6 = 118 µm, and the tag macro with its channel 23 µm. Two banks
 and the center column take 294 of the 312 µm. All signal pins of both macro
 types lie on their left edge on M4, and their obstructions cover M1 to M4.
+The two macros of a pair stand 0.216 µm apart at their backs, because
+abutted backs leave their M4 obstructions closer than the spacing rule.
+
+The outline follows the netlist until RTL freeze. The layout of run 005 has
+a die of 351.6 x 177.9 µm and a core of 347.3 x 173.6 µm, 60.0% full at the
+start of placement with 111,031 synthesized cells, and 68% after routing.
 
 The two wrap buses route over the macro band on M6. With the register stage in
 the center column, no segment is longer than about 250 µm.
