@@ -17,10 +17,10 @@ the block from the mean clock arrival at the port register (section 6).
 ================  ===  =====  =======  =====  ===========
 Port              Dir  Width  Clock    Edge   Budget (ps)
 ================  ===  =====  =======  =====  ===========
-clk               in   1               north  none
+clk               in   1               south  none
 ctl_clk           in   1               north  none
-rst_n             in   1      clk      north  346
-ctl_rst_n         in   1      ctl_clk  north  716
+rst_n             in   1      clk      south  420
+ctl_rst_n         in   1      ctl_clk  north  420
 ring_w_rx_tvalid  in   1      clk      west   420
 ring_w_rx_tdata   in   256    clk      west   420
 ring_w_rx_tkeep   in   32     clk      west   420
@@ -328,7 +328,7 @@ chip presents at each group, are given in the following table.
 +-----------+---------+---------+----------+----------+-------------------+---------+
 | rst_n     | clk     | 741 ps  | 296 ps   | 420 ps   | BUFx4_ASAP7_75t_L |         |
 +-----------+---------+---------+----------+----------+-------------------+---------+
-| ctl_rst_n | ctl_clk | 1482 ps | 296 ps   | 1161 ps  | BUFx4_ASAP7_75t_L |         |
+| ctl_rst_n | ctl_clk | 1482 ps | 296 ps   | 420 ps   | BUFx4_ASAP7_75t_L |         |
 +-----------+---------+---------+----------+----------+-------------------+---------+
 
 The link_up inputs belong to the ring group. Each reset is given the ring

@@ -757,7 +757,9 @@ The ring ports are on the west and east edges. On each, the rx group lies
 beside its own direction's channel and the tx group beside the other
 direction's channel. The drop ports and the AXI4-Lite port are on the north
 edge above the units that drive them, the insert ports and scan on the south
-edge, and the clocks and resets on the north edge at the center column. A local
+edge. The clock entry is the center column: ctl_clk and ctl_rst_n are on the
+north edge beside the AXI4-Lite group, and clk and rst_n on the south edge
+beside the scan group, at its foot. A local
 port that belongs to the far channel crosses the macro band over the macros.
 The pin count of each edge is given in the following table.
 
@@ -766,9 +768,9 @@ Edge   Pins  Groups                                    Pitch per pin
 =====  ====  ========================================  ==============
 West   581   West ring rx 290, tx 290, link 1          0.27 µm
 East   581   East ring rx 290, tx 290, link 1          0.27 µm
-North  952   Drop ports 836, AXI4-Lite 112, clocks     0.33 µm
-             and resets 4
-South  869   Insert ports 836, scan 33                 0.36 µm
+North  950   Drop ports 836, AXI4-Lite 112, ctl_clk    0.33 µm
+             and ctl_rst_n
+South  871   Insert ports 836, scan 33, clk and rst_n  0.36 µm
 =====  ====  ========================================  ==============
 
 14.4 Layers
