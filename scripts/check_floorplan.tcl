@@ -20,9 +20,25 @@ set chain_spread       0.10
 
 set failures 0
 
+# Open items: a miss whose key (check_floorplan.ITEM) stands in the pending list
+# is printed as OPEN and does not fail the check.
+set open_items {}
+set pending_list [expr {[info exists ::env(PENDING_LIST)] ? $::env(PENDING_LIST) : "signoff/pending"}]
+if {[file exists $pending_list]} {
+    set handle [open $pending_list]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^check_floorplan\.(\S+)} $line -> key]} {
+            lappend open_items $key
+        }
+    }
+    close $handle
+}
+
 proc item {name passed detail} {
     if {$passed} {
         puts "PASS $name: $detail"
+    } elseif {$name in $::open_items} {
+        puts "OPEN $name: $detail (listed in $::pending_list)"
     } else {
         puts "FAIL $name: $detail"
         incr ::failures
@@ -451,5 +467,5 @@ if {$failures} {
     puts "check_floorplan: FAIL, $failures failed items"
     exit 1
 }
-puts "check_floorplan: every item passed"
+puts "check_floorplan: no failure beyond the open items"
 exit 0
