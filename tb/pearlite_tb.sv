@@ -1133,6 +1133,24 @@ module pearlite_tb;
   endtask
 
   // ====================================================================
+  // Reset has acted
+  // ====================================================================
+
+  // Outputs are judged from the edge after the first one that samples a
+  // reset low. A flop with a synchronous reset clears at that edge, so until
+  // then an output still shows the start state, which is random at gate level.
+  logic core_armed = 1'b0;
+  logic ctl_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) core_armed <= 1'b1;
+  end
+
+  always @(posedge ctl_clk) begin
+    if (ctl_rst_n === 1'b0) ctl_armed <= 1'b1;
+  end
+
+  // ====================================================================
   // Tx monitors
   // ====================================================================
 
@@ -1153,7 +1171,6 @@ module pearlite_tb;
   logic         closing_grace [2];
   longint       expect_since [2];
   logic         reset_seen = 1'b0;
-  logic         checks_armed = 1'b0;
 
   int           seen_tx [int];
   int           seen_drop [int];
@@ -1383,21 +1400,22 @@ module pearlite_tb;
     for (int port = 0; port < 2; port++) begin
       logic valid;
       int   count;
+      if (!core_armed) continue;
       valid = tx_valid[port];
       tx_history[port] = {tx_history[port][6:0], tx_valid[port] === 1'b1};
-      if (checks_armed && valid !== 1'b0 && valid !== 1'b1) begin
+      if (valid !== 1'b0 && valid !== 1'b1) begin
         mismatch($sformatf("port %s tx: tvalid is unknown", port == WEST ? "west" : "east"));
       end
 
       // core reset
-      if (checks_armed && !reset_before) begin
+      if (!reset_before) begin
         if (valid !== 1'b0) mismatch($sformatf("port %s tx: tvalid high during core reset",
                                                port == WEST ? "west" : "east"));
         if (packet_open[port]) evaluate_tx(port, 1'b0);
         valid = 1'b0;
         expect_closing[port] = 1'b0;
       end
-      if (checks_armed && !reset_before && rst_n && link_up[port]) begin
+      if (!reset_before && rst_n && link_up[port]) begin
         expect_closing[port] = 1'b1;
         expect_since[port] = cycle;
       end
@@ -1603,16 +1621,17 @@ module pearlite_tb;
       string place;
       place = direction == EB ? "EB" : "WB";
       valid = drop_valid[direction];
-      if (checks_armed && valid !== 1'b0 && valid !== 1'b1) mismatch({"drop ", place, ": valid is unknown"});
-      if (checks_armed && ins_ready[direction] !== 1'b0 && ins_ready[direction] !== 1'b1) begin
+      if (!core_armed) continue;
+      if (valid !== 1'b0 && valid !== 1'b1) mismatch({"drop ", place, ": valid is unknown"});
+      if (ins_ready[direction] !== 1'b0 && ins_ready[direction] !== 1'b1) begin
         mismatch({"insert ", place, ": ready is unknown"});
       end
-      if (checks_armed && !reset_seen) begin
+      if (!reset_seen) begin
         if (valid !== 1'b0) mismatch({"drop ", place, ": valid high during core reset"});
         if (ins_ready[direction] !== 1'b0) mismatch({"insert ", place, ": ready high during core reset"});
         if (drop_open[direction]) evaluate_drop(direction, OUTCOME_CUT, drop_records[direction] - 1);
         drop_pending[direction] = 1'b0;
-      end else if (checks_armed) begin
+      end else begin
         if (drop_pending[direction] && (valid !== 1'b1 || drop_data[direction] !== drop_pending_data[direction]
                                         || drop_tag[direction] !== drop_pending_tag[direction])) begin
           mismatch({"drop ", place, ": valid, data or tag changed before the transfer"});
@@ -1632,7 +1651,7 @@ module pearlite_tb;
   // ====================================================================
 
   always @(posedge ctl_clk) begin
-    if (checks_armed && ctl_rst_n) begin
+    if (ctl_armed && ctl_rst_n) begin
       if ((axil_awready ^ axil_wready ^ axil_arready ^ axil_bvalid ^ axil_rvalid) === 1'bx) begin
         mismatch("port axil: a ready or valid is unknown");
       end
@@ -1878,7 +1897,6 @@ module pearlite_tb;
 
     // both resets together, released before a common edge
     repeat (8) @(negedge clk);
-    checks_armed = 1'b1;
     ctl_step();
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
