@@ -783,12 +783,34 @@ rails and straps on lower layers where needed to drop vias.
 15 Power and Vt mix
 -------------------
 
-Static IR drop is held within 2% per rail, which is 12.6 mV at 0.63 V. In a
-hierarchy this limit is shared between the levels, because their drops add.
-This block is the only level, so the whole 2% is its own. The analysis feeds
-each rail only at bump points on M9 on a 50 µm pitch. It adds 2.0 mW for each
-256x128 macro and 1.0 mW for each 256x64 macro, 26 mW for the 14, and takes the
-cells' power from the activity of the workload run.
+Static IR drop is held within 2% per rail. The sign-off analysis judges it at
+the typical corner, where 2% of 0.7 V is 14 mV (12.6 mV at the SS supply of
+0.63 V). In a hierarchy this limit is shared between the levels, because their
+drops add. This block is the only level, so the whole 2% is its own. The
+analysis feeds each rail only at bump points on M9 on a 50 µm pitch. It adds
+2.0 mW for each 256x128 macro and 1.0 mW for each 256x64 macro, 26 mW for the
+14, and takes the cells' power from the activity of the workload run.
+
+The grid has M1 and M2 rails and the straps of the following table for each
+rail, with the two rails alternating at half the pitch on every layer.
+
+=====  =========  ===========  ================================================
+Layer  Width      Pitch        Role
+=====  =========  ===========  ================================================
+M9     2.0 µm     10.8 µm      Bump straps, the kit's widest M9
+M8     2.0 µm     10.8 µm      Mesh under M9, 306 cuts at each crossing
+M7     0.544 µm   10.8 µm      Over an M5 strap of the same rail
+M6     0.288 µm   5.4 µm       Joins M5 and M7
+M5     0.12 µm    5.4 µm       Takes the current off the rails and the macros'
+                               M4 supply pins
+=====  =========  ===========  ================================================
+
+M9 reads about 0.4 ohm a square, so a bump's current must spread over several
+straps at once. Each rail's bumps lie on a 50 µm square grid centred on the
+die, with the two rails offset by half a pitch both ways, and each bump feeds
+every strap of its rail under its 16 µm pad. The power grid stage computes
+these points from the die outline and writes them for the sign-off
+configuration.
 
 Cells are LVT by default. SLVT is used only where timing needs it, and stays at
 or below 35% of cells at every stage. After closure, the leakage ECO swaps

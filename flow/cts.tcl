@@ -367,17 +367,19 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Rounds of correction from the measured arrival. A chain far off the
-# target changes length by up to two buffers, and at one buffer moves
-# to the tap's own driver. A chain near it keeps its length and moves
-# to the tap at a like distance whose arrival, plus the chain's
-# measured delay, lands nearest the target, since a stage is coarser
-# than the lead's tolerance.
+# Rounds of correction from the measured arrival. A chain more than
+# half a stage off the target changes length by up to two buffers, and
+# at one buffer moves to the tap's own driver. A chain nearer, or one
+# whose length would turn back the way it last changed, keeps its
+# length and moves to the tap at a like distance whose arrival, plus
+# the chain's measured delay, lands nearest the target, since a stage
+# is coarser than the lead's tolerance.
 proc tap_distance {tap_name x y} {
     lassign [dict get $::taps $tap_name] net tap_x tap_y
     expr {abs($tap_x - $x) + abs($tap_y - $y)}
 }
 
+set last_steps {}
 for {set round 0} {$round < 8} {incr round} {
     set changed 0
     foreach macro $macros {
@@ -389,8 +391,10 @@ for {set round 0} {$round < 8} {incr round} {
         set x [um $pin_x]
         set y [um $pin_y]
 
-        if {abs($late) > 0.75 * $stage_delay} {
-            set step [expr {max(-2, min(2, round($late / $stage_delay)))}]
+        set step [expr {max(-2, min(2, round($late / $stage_delay)))}]
+        set previous [expr {[dict exists $last_steps $index] ? [dict get $last_steps $index] : 0}]
+        if {abs($late) > 0.5 * $stage_delay && $step * $previous >= 0} {
+            dict set last_steps $index $step
             if {$count - $step >= 1} {
                 incr count [expr {-$step}]
             } else {

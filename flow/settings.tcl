@@ -57,14 +57,29 @@ set pin_layer_vertical   M5
 # Power grid
 # ----------------------------------------------------------------------
 
+# Widths and pitches of each rail's straps (um), all from one offset.
+# The offset keeps every M5 strap clear of the SRAM edges, where a strap
+# over the ends of their M4 supply pins gets no via.
 set rail_width          0.018
 set strap_m5_width      0.12
-set strap_m5_pitch      10.8
+set strap_m5_pitch      5.4
 set strap_m6_width      0.288
-set strap_m6_pitch      10.8
+set strap_m6_pitch      5.4
 set strap_m7_width      0.544
-set mesh_width          1.6
-set mesh_pitch          25.0
+set strap_m7_pitch      10.8
+set strap_offset        2.2
+
+# M8 and M9 carry power alone. Their straps stay at the kit's 2 um
+# maximum width, and the two rails alternate at half the pitch.
+set mesh_width          2.0
+set mesh_pitch          10.8
+set mesh_offset         3.0
+
+# Bumps of each rail on a 50 um square pitch, the two rails offset by
+# half a pitch both ways, each with a 16 um pad
+set bump_pitch          50.0
+set bump_pad            16.0
+set bump_point_step     4.0
 
 # ----------------------------------------------------------------------
 # Scan
@@ -101,7 +116,7 @@ set control_delay_limit  16
 # each through a short chain of its own buffers beside the pin.
 set macro_clock_lead    40
 set macro_clock_buffer  BUFx4_ASAP7_75t_SL
-set macro_clock_reach   40.0
+set macro_clock_reach   60.0
 
 set hold_margin         5
 set eco_hold_margin     15

@@ -147,18 +147,71 @@ model = ["tb/models/fakeram_256x64.sv"]
 # Power
 # ----------------------------------------------------------------------
 
-# Each rail is fed only at its bumps on M9, 50 um apart, with the two
-# rails offset by half a pitch. Each point lies on one of the rail's M9
-# straps.
+# Each rail is fed only at its bumps on M9, on a 50 um square pitch,
+# with the two rails offset by half a pitch both ways. The power grid
+# stage writes these points (reports/bump_sources.toml) from the die
+# outline and its M9 straps. The array is centred on the die, whole
+# pads inside the east and west edges and the outer rows nearest the
+# north and south edges. A bump has a point every 4 um along each of
+# its rail's straps under its 16 um pad, one line a bump.
 [power]
 sources.VDD = [
-    ["M9",  36.36,  16.50], ["M9",  86.36,  16.50], ["M9", 136.36,  16.50], ["M9", 186.36,  16.50], ["M9", 236.36,  16.50], ["M9", 286.36,  16.50], ["M9", 336.36,  16.50],
-    ["M9",  36.36,  66.50], ["M9",  86.36,  66.50], ["M9", 136.36,  66.50], ["M9", 186.36,  66.50], ["M9", 236.36,  66.50], ["M9", 286.36,  66.50], ["M9", 336.36,  66.50],
-    ["M9",  36.36, 116.50], ["M9",  86.36, 116.50], ["M9", 136.36, 116.50], ["M9", 186.36, 116.50], ["M9", 236.36, 116.50], ["M9", 286.36, 116.50], ["M9", 336.36, 116.50],
-    ["M9",  36.36, 166.50], ["M9",  86.36, 166.50], ["M9", 136.36, 166.50], ["M9", 186.36, 166.50], ["M9", 236.36, 166.50], ["M9", 286.36, 166.50], ["M9", 336.36, 166.50],
+    ["M9", 10.560, 5.465], ["M9", 10.560, 9.465],
+    ["M9", 64.560, 5.465], ["M9", 64.560, 9.465],
+    ["M9", 107.760, 5.465], ["M9", 107.760, 9.465], ["M9", 118.560, 5.465], ["M9", 118.560, 9.465],
+    ["M9", 161.760, 5.465], ["M9", 161.760, 9.465],
+    ["M9", 215.760, 5.465], ["M9", 215.760, 9.465],
+    ["M9", 258.960, 5.465], ["M9", 258.960, 9.465], ["M9", 269.760, 5.465], ["M9", 269.760, 9.465],
+    ["M9", 312.960, 5.465], ["M9", 312.960, 9.465],
+    ["M9", 10.560, 43.465], ["M9", 10.560, 47.465], ["M9", 10.560, 51.465], ["M9", 10.560, 55.465], ["M9", 10.560, 59.465],
+    ["M9", 64.560, 43.465], ["M9", 64.560, 47.465], ["M9", 64.560, 51.465], ["M9", 64.560, 55.465], ["M9", 64.560, 59.465],
+    ["M9", 107.760, 43.465], ["M9", 107.760, 47.465], ["M9", 107.760, 51.465], ["M9", 107.760, 55.465], ["M9", 107.760, 59.465], ["M9", 118.560, 43.465], ["M9", 118.560, 47.465], ["M9", 118.560, 51.465], ["M9", 118.560, 55.465], ["M9", 118.560, 59.465],
+    ["M9", 161.760, 43.465], ["M9", 161.760, 47.465], ["M9", 161.760, 51.465], ["M9", 161.760, 55.465], ["M9", 161.760, 59.465],
+    ["M9", 215.760, 43.465], ["M9", 215.760, 47.465], ["M9", 215.760, 51.465], ["M9", 215.760, 55.465], ["M9", 215.760, 59.465],
+    ["M9", 258.960, 43.465], ["M9", 258.960, 47.465], ["M9", 258.960, 51.465], ["M9", 258.960, 55.465], ["M9", 258.960, 59.465], ["M9", 269.760, 43.465], ["M9", 269.760, 47.465], ["M9", 269.760, 51.465], ["M9", 269.760, 55.465], ["M9", 269.760, 59.465],
+    ["M9", 312.960, 43.465], ["M9", 312.960, 47.465], ["M9", 312.960, 51.465], ["M9", 312.960, 55.465], ["M9", 312.960, 59.465],
+    ["M9", 10.560, 93.465], ["M9", 10.560, 97.465], ["M9", 10.560, 101.465], ["M9", 10.560, 105.465], ["M9", 10.560, 109.465],
+    ["M9", 64.560, 93.465], ["M9", 64.560, 97.465], ["M9", 64.560, 101.465], ["M9", 64.560, 105.465], ["M9", 64.560, 109.465],
+    ["M9", 107.760, 93.465], ["M9", 107.760, 97.465], ["M9", 107.760, 101.465], ["M9", 107.760, 105.465], ["M9", 107.760, 109.465], ["M9", 118.560, 93.465], ["M9", 118.560, 97.465], ["M9", 118.560, 101.465], ["M9", 118.560, 105.465], ["M9", 118.560, 109.465],
+    ["M9", 161.760, 93.465], ["M9", 161.760, 97.465], ["M9", 161.760, 101.465], ["M9", 161.760, 105.465], ["M9", 161.760, 109.465],
+    ["M9", 215.760, 93.465], ["M9", 215.760, 97.465], ["M9", 215.760, 101.465], ["M9", 215.760, 105.465], ["M9", 215.760, 109.465],
+    ["M9", 258.960, 93.465], ["M9", 258.960, 97.465], ["M9", 258.960, 101.465], ["M9", 258.960, 105.465], ["M9", 258.960, 109.465], ["M9", 269.760, 93.465], ["M9", 269.760, 97.465], ["M9", 269.760, 101.465], ["M9", 269.760, 105.465], ["M9", 269.760, 109.465],
+    ["M9", 312.960, 93.465], ["M9", 312.960, 97.465], ["M9", 312.960, 101.465], ["M9", 312.960, 105.465], ["M9", 312.960, 109.465],
+    ["M9", 10.560, 143.465], ["M9", 10.560, 147.465], ["M9", 10.560, 151.465], ["M9", 10.560, 155.465], ["M9", 10.560, 159.465],
+    ["M9", 64.560, 143.465], ["M9", 64.560, 147.465], ["M9", 64.560, 151.465], ["M9", 64.560, 155.465], ["M9", 64.560, 159.465],
+    ["M9", 107.760, 143.465], ["M9", 107.760, 147.465], ["M9", 107.760, 151.465], ["M9", 107.760, 155.465], ["M9", 107.760, 159.465], ["M9", 118.560, 143.465], ["M9", 118.560, 147.465], ["M9", 118.560, 151.465], ["M9", 118.560, 155.465], ["M9", 118.560, 159.465],
+    ["M9", 161.760, 143.465], ["M9", 161.760, 147.465], ["M9", 161.760, 151.465], ["M9", 161.760, 155.465], ["M9", 161.760, 159.465],
+    ["M9", 215.760, 143.465], ["M9", 215.760, 147.465], ["M9", 215.760, 151.465], ["M9", 215.760, 155.465], ["M9", 215.760, 159.465],
+    ["M9", 258.960, 143.465], ["M9", 258.960, 147.465], ["M9", 258.960, 151.465], ["M9", 258.960, 155.465], ["M9", 258.960, 159.465], ["M9", 269.760, 143.465], ["M9", 269.760, 147.465], ["M9", 269.760, 151.465], ["M9", 269.760, 155.465], ["M9", 269.760, 159.465],
+    ["M9", 312.960, 143.465], ["M9", 312.960, 147.465], ["M9", 312.960, 151.465], ["M9", 312.960, 155.465], ["M9", 312.960, 159.465],
 ]
 sources.VSS = [
-    ["M9",   8.16,  41.50], ["M9",  58.16,  41.50], ["M9", 108.16,  41.50], ["M9", 158.16,  41.50], ["M9", 208.16,  41.50], ["M9", 258.16,  41.50], ["M9", 308.16,  41.50],
-    ["M9",   8.16,  91.50], ["M9",  58.16,  91.50], ["M9", 108.16,  91.50], ["M9", 158.16,  91.50], ["M9", 208.16,  91.50], ["M9", 258.16,  91.50], ["M9", 308.16,  91.50],
-    ["M9",   8.16, 141.50], ["M9",  58.16, 141.50], ["M9", 108.16, 141.50], ["M9", 158.16, 141.50], ["M9", 208.16, 141.50], ["M9", 258.16, 141.50], ["M9", 308.16, 141.50],
+    ["M9", 37.560, 18.465], ["M9", 37.560, 22.465], ["M9", 37.560, 26.465], ["M9", 37.560, 30.465], ["M9", 37.560, 34.465],
+    ["M9", 80.760, 18.465], ["M9", 80.760, 22.465], ["M9", 80.760, 26.465], ["M9", 80.760, 30.465], ["M9", 80.760, 34.465], ["M9", 91.560, 18.465], ["M9", 91.560, 22.465], ["M9", 91.560, 26.465], ["M9", 91.560, 30.465], ["M9", 91.560, 34.465],
+    ["M9", 134.760, 18.465], ["M9", 134.760, 22.465], ["M9", 134.760, 26.465], ["M9", 134.760, 30.465], ["M9", 134.760, 34.465], ["M9", 145.560, 18.465], ["M9", 145.560, 22.465], ["M9", 145.560, 26.465], ["M9", 145.560, 30.465], ["M9", 145.560, 34.465],
+    ["M9", 188.760, 18.465], ["M9", 188.760, 22.465], ["M9", 188.760, 26.465], ["M9", 188.760, 30.465], ["M9", 188.760, 34.465],
+    ["M9", 231.960, 18.465], ["M9", 231.960, 22.465], ["M9", 231.960, 26.465], ["M9", 231.960, 30.465], ["M9", 231.960, 34.465], ["M9", 242.760, 18.465], ["M9", 242.760, 22.465], ["M9", 242.760, 26.465], ["M9", 242.760, 30.465], ["M9", 242.760, 34.465],
+    ["M9", 285.960, 18.465], ["M9", 285.960, 22.465], ["M9", 285.960, 26.465], ["M9", 285.960, 30.465], ["M9", 285.960, 34.465],
+    ["M9", 339.960, 18.465], ["M9", 339.960, 22.465], ["M9", 339.960, 26.465], ["M9", 339.960, 30.465], ["M9", 339.960, 34.465],
+    ["M9", 37.560, 68.465], ["M9", 37.560, 72.465], ["M9", 37.560, 76.465], ["M9", 37.560, 80.465], ["M9", 37.560, 84.465],
+    ["M9", 80.760, 68.465], ["M9", 80.760, 72.465], ["M9", 80.760, 76.465], ["M9", 80.760, 80.465], ["M9", 80.760, 84.465], ["M9", 91.560, 68.465], ["M9", 91.560, 72.465], ["M9", 91.560, 76.465], ["M9", 91.560, 80.465], ["M9", 91.560, 84.465],
+    ["M9", 134.760, 68.465], ["M9", 134.760, 72.465], ["M9", 134.760, 76.465], ["M9", 134.760, 80.465], ["M9", 134.760, 84.465], ["M9", 145.560, 68.465], ["M9", 145.560, 72.465], ["M9", 145.560, 76.465], ["M9", 145.560, 80.465], ["M9", 145.560, 84.465],
+    ["M9", 188.760, 68.465], ["M9", 188.760, 72.465], ["M9", 188.760, 76.465], ["M9", 188.760, 80.465], ["M9", 188.760, 84.465],
+    ["M9", 231.960, 68.465], ["M9", 231.960, 72.465], ["M9", 231.960, 76.465], ["M9", 231.960, 80.465], ["M9", 231.960, 84.465], ["M9", 242.760, 68.465], ["M9", 242.760, 72.465], ["M9", 242.760, 76.465], ["M9", 242.760, 80.465], ["M9", 242.760, 84.465],
+    ["M9", 285.960, 68.465], ["M9", 285.960, 72.465], ["M9", 285.960, 76.465], ["M9", 285.960, 80.465], ["M9", 285.960, 84.465],
+    ["M9", 339.960, 68.465], ["M9", 339.960, 72.465], ["M9", 339.960, 76.465], ["M9", 339.960, 80.465], ["M9", 339.960, 84.465],
+    ["M9", 37.560, 118.465], ["M9", 37.560, 122.465], ["M9", 37.560, 126.465], ["M9", 37.560, 130.465], ["M9", 37.560, 134.465],
+    ["M9", 80.760, 118.465], ["M9", 80.760, 122.465], ["M9", 80.760, 126.465], ["M9", 80.760, 130.465], ["M9", 80.760, 134.465], ["M9", 91.560, 118.465], ["M9", 91.560, 122.465], ["M9", 91.560, 126.465], ["M9", 91.560, 130.465], ["M9", 91.560, 134.465],
+    ["M9", 134.760, 118.465], ["M9", 134.760, 122.465], ["M9", 134.760, 126.465], ["M9", 134.760, 130.465], ["M9", 134.760, 134.465], ["M9", 145.560, 118.465], ["M9", 145.560, 122.465], ["M9", 145.560, 126.465], ["M9", 145.560, 130.465], ["M9", 145.560, 134.465],
+    ["M9", 188.760, 118.465], ["M9", 188.760, 122.465], ["M9", 188.760, 126.465], ["M9", 188.760, 130.465], ["M9", 188.760, 134.465],
+    ["M9", 231.960, 118.465], ["M9", 231.960, 122.465], ["M9", 231.960, 126.465], ["M9", 231.960, 130.465], ["M9", 231.960, 134.465], ["M9", 242.760, 118.465], ["M9", 242.760, 122.465], ["M9", 242.760, 126.465], ["M9", 242.760, 130.465], ["M9", 242.760, 134.465],
+    ["M9", 285.960, 118.465], ["M9", 285.960, 122.465], ["M9", 285.960, 126.465], ["M9", 285.960, 130.465], ["M9", 285.960, 134.465],
+    ["M9", 339.960, 118.465], ["M9", 339.960, 122.465], ["M9", 339.960, 126.465], ["M9", 339.960, 130.465], ["M9", 339.960, 134.465],
+    ["M9", 37.560, 168.465], ["M9", 37.560, 172.465],
+    ["M9", 80.760, 168.465], ["M9", 80.760, 172.465], ["M9", 91.560, 168.465], ["M9", 91.560, 172.465],
+    ["M9", 134.760, 168.465], ["M9", 134.760, 172.465], ["M9", 145.560, 168.465], ["M9", 145.560, 172.465],
+    ["M9", 188.760, 168.465], ["M9", 188.760, 172.465],
+    ["M9", 231.960, 168.465], ["M9", 231.960, 172.465], ["M9", 242.760, 168.465], ["M9", 242.760, 172.465],
+    ["M9", 285.960, 168.465], ["M9", 285.960, 172.465],
+    ["M9", 339.960, 168.465], ["M9", 339.960, 172.465],
 ]
