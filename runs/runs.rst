@@ -20,6 +20,8 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
 004    bf258ee   detailed route   +24.1 ps     0      +5.3 ps      0         0 router    40,785 µm², 68%
 005    bf258ee   sign-off, whole  +40.7 ps     0      -5.5 ps FF   0         not         68%
                                   (SS)                                       finished
+006    741012d   gate simulation  n/a          n/a    n/a          n/a       n/a         24 of 24 items pass
+007    d8c55ff   ECO stage        +29.2 ps     0      +15.1 ps     0         0 router    41,164 µm², 68%
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal
