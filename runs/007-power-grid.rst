@@ -111,13 +111,32 @@ up to 5.4 µm to an M5 strap of its rail, so the M5 pitch was halved.
 The worst pins now are a clock leaf buffer in the EB pin channel
 (85.9, 65.6) on VDD and a cell at (125.5, 101.0) on VSS.
 
+Sign-off on the rebuild
+-----------------------
+
+Sign-off then judged the rebuilt layout with ``--only power,ir,slack,clocks``
+(``-j 8``). Slack passed every item in both modes at SS, TT and FF, and the
+two hold rows of the pending list were removed::
+
+    FAIL  slack        36 of 38 items passed, 2192 s
+        fail pending/hold/func/FF: nothing fails under the pending row
+        pearlite:slack:hold/func/FF: remove the row
+
+=================  ============  ============
+Mode and corner    Setup         Hold
+=================  ============  ============
+func SS            +36.0 ps      +35.1 ps
+func TT            +125.2 ps     +22.9 ps
+func FF            +169.9 ps     +14.1 ps
+shift FF           +6.84 ns      +14.1 ps
+=================  ============  ============
+
 Not checked
 -----------
 
-Sign-off's power, ir and slack checks were not run on this rebuild,
-because another sign-off run held the machine, so the drop above rests
-on the project's own analysis and the hold rows stay in the pending
-list. DRC was not run on the new grid. It has about seven times the V7
+The sign-off drop figures were not in when this record was written, so
+the drop above rests on the project's own analysis and the IR rows stay
+in the pending list. DRC was not run on the new grid. It has about seven times the V7
 and V8 cuts of the old one, and the V7.M8.AUX.2 class that stock blocks
 show will grow with them. The clock tree moved with the new placement.
 Skew and the farthest port register (28.8 ps of 30) kept within their

@@ -22,6 +22,8 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
                                   (SS)                                       finished
 006    741012d   gate simulation  n/a          n/a    n/a          n/a       n/a         24 of 24 items pass
 007    d8c55ff   ECO stage        +29.2 ps     0      +15.1 ps     0         0 router    41,164 µm², 68%
+007    d8c55ff   sign-off, slack  +36.0 ps     0      +14.1 ps FF  0         not run     41,164 µm², 68%
+                                  (SS)
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal
