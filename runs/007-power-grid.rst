@@ -134,9 +134,13 @@ shift FF           +6.84 ns      +14.1 ps
 Not checked
 -----------
 
-The sign-off drop figures were not in when this record was written, so
-the drop above rests on the project's own analysis and the IR rows stay
-in the pending list. DRC was not run on the new grid. It has about seven times the V7
+The same sign-off run went on to the drop. Its analysis of VDD finished
+with the line below, but the run was stopped by its own time limit of
+50 minutes before it analysed VSS and gave a verdict, so the IR rows stay
+in the pending list::
+
+    Worstcase IR drop: 8.73e-03 V
+    Percentage drop  : 1.25 % DRC was not run on the new grid. It has about seven times the V7
 and V8 cuts of the old one, and the V7.M8.AUX.2 class that stock blocks
 show will grow with them. The clock tree moved with the new placement.
 Skew and the farthest port register (28.8 ps of 30) kept within their
