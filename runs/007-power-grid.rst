@@ -140,7 +140,9 @@ with the line below, but the run was stopped by its own time limit of
 in the pending list::
 
     Worstcase IR drop: 8.73e-03 V
-    Percentage drop  : 1.25 % DRC was not run on the new grid. It has about seven times the V7
+    Percentage drop  : 1.25 %
+
+DRC was not run on the new grid. It has about seven times the V7
 and V8 cuts of the old one, and the V7.M8.AUX.2 class that stock blocks
 show will grow with them. The clock tree moved with the new placement.
 Skew and the farthest port register (28.8 ps of 30) kept within their
