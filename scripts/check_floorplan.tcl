@@ -13,6 +13,7 @@ set spec_aspect        2.0
 set spec_top_layer     M7
 set spec_supply_layers {M8 M9}
 set spec_chains        16
+set spec_wrap_segment  250.0
 
 # Tolerances of this check
 set utilization_margin 0.01
@@ -240,6 +241,107 @@ foreach macro $macros {
 item macro_keepout [expr {![llength $intrusions]}] \
     [expr {[llength $intrusions] ? "[llength $intrusions] intrusions, such as [lindex $intrusions 0]"
            : "no cell within [format %.1f $macro_halo] um of a macro and no macros overlap"}]
+
+# ----------------------------------------------------------------------
+# Wrap stages
+# ----------------------------------------------------------------------
+
+# Every cell of the two wrap stages lies in the centre column between
+# the banks' inner macro edges, and no register-to-register segment of
+# a wrap bus through a stage is longer than the specification's limit.
+# A segment runs from a stage's register to each register, macro or
+# port in its fan-in and fan-out cones, through any number of gates,
+# measured centre to centre in x plus y.
+set column_left  [um [$core xMin]]
+set column_right [um [$core xMax]]
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[regexp {^u_eb[./]} [$macro getName]]} {
+        set column_left [expr {max($column_left, [um [$box xMax]])}]
+    } else {
+        set column_right [expr {min($column_right, [um [$box xMin]])}]
+    }
+}
+
+proc is_register {master} {
+    expr {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+proc centre_of {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The registers, macros and ports reached from an instance's pins in one
+# direction (in: drivers of its inputs, out: loads of its outputs)
+proc cone_ends {inst direction} {
+    set ends {}
+    set seen [dict create $inst 1]
+    set work [list $inst]
+    while {[llength $work]} {
+        set work [lassign $work current]
+        foreach iterm [$current getITerms] {
+            set type [$iterm getIoType]
+            if {$direction eq "in" && $type ne "INPUT"} continue
+            if {$direction eq "out" && $type ne "OUTPUT"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+            if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                set other_type [$other getIoType]
+                if {$direction eq "in" && $other_type ne "OUTPUT"} continue
+                if {$direction eq "out" && $other_type ne "INPUT"} continue
+                set next [$other getInst]
+                if {[dict exists $seen $next]} continue
+                dict set seen $next 1
+                if {[is_register [$next getMaster]]} {
+                    lappend ends $next
+                } else {
+                    lappend work $next
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lappend ends $bterm
+            }
+        }
+    }
+    return $ends
+}
+
+set outside {}
+set stage_registers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_wrap_(eb|wb)[./]} [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[um [$box xMin]] < $column_left - 0.01 || [um [$box xMax]] > $column_right + 0.01} {
+        lappend outside [$inst getName]
+    }
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend stage_registers $inst
+    }
+}
+item wrap_column [expr {![llength $outside] && [llength $stage_registers]}] \
+    [expr {[llength $outside] ? "[llength $outside] wrap stage cells outside x [format %.1f $column_left] to [format %.1f $column_right] um, such as [lindex $outside 0]"
+           : [format "%d wrap stage registers, every stage cell in x %.1f to %.1f um" [llength $stage_registers] $column_left $column_right]}]
+
+set longest 0.0
+set longest_pair ""
+foreach register $stage_registers {
+    lassign [centre_of $register] x y
+    foreach direction {in out} {
+        foreach end [cone_ends $register $direction] {
+            if {[regexp {^u_wrap_(eb|wb)[./]} [$end getName]]} continue
+            lassign [centre_of $end] end_x end_y
+            set length [um [expr {abs($end_x - $x) + abs($end_y - $y)}]]
+            if {$length > $longest} {
+                set longest $length
+                set longest_pair "[$register getName] $direction [$end getName]"
+            }
+        }
+    }
+}
+item wrap_segments [expr {[llength $stage_registers] && $longest <= $spec_wrap_segment}] \
+    [format "longest register-to-register segment %.1f um (limit %.0f um), %s" $longest $spec_wrap_segment $longest_pair]
 
 # ----------------------------------------------------------------------
 # Pin sides

@@ -221,6 +221,30 @@ if {![llength $leads]} {
                                 [llength $leads] $smallest $largest $band]
 }
 
+# Buffers on the SRAM inputs, counted back from each input pin through
+# buffers and delay cells to the first other cell. A figure, not judged.
+set input_pins 0
+set input_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+        incr input_pins
+        set net [$iterm getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+            dict set input_buffers [$cell getName] 1
+            set net [[$cell findITerm A] getNet]
+            if {$net eq "NULL"} break
+        }
+    }
+}
+puts [format "FIGURE sram_input_buffers: %d buffers on %d SRAM input pins" [dict size $input_buffers] $input_pins]
+
 # ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
