@@ -146,12 +146,18 @@ picture-final: eco
 ci-flow: route
 	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending
 
-# The whole sign-off run and the project's own checks, all of which run
-# even if one before them fails
+# The whole sign-off run and the project's own checks on the final
+# layout, all of which run even if one before them fails
 signoff: flow
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory check-final picture-final || status=1; \
+	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory picture-final || status=1; \
+	$(MAKE) --no-print-directory equiv || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CHECK_DIR)/pearlite_final.v || status=1; \
 	exit $$status
 
 clean:
