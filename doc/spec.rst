@@ -705,12 +705,22 @@ in the following table.
 =====================  =======================  ==============================
 Quantity               Planned                  Frozen at RTL freeze
 =====================  =======================  ==============================
-Standard cells         80,000 (estimate)        not yet counted
-Standard-cell area     11,000 µm² (estimate)    not yet counted
+Standard cells         80,000 (estimate)        111,031 (synthesized)
+Standard-cell area     11,000 µm² (estimate)    17,907 µm² (synthesized)
 Macro area             18,258 µm²               18,258 µm²
-Core outline           312 x 156 µm             not yet counted
-Utilization            60%                      not yet counted
+Core outline           312 x 156 µm             347.274 x 173.610 µm,
+                                                60,290 µm²
+Die outline            about 316 x 160 µm       351.594 x 177.930 µm,
+                                                62,559 µm²
+Utilization            60%                      60.0% at the start of
+                                                placement
 =====================  =======================  ==============================
+
+The RTL is frozen as it stands at commit 55782a7. From freeze on, an RTL
+change is made only for a reason from a report, a review finding or a
+failing test, and its commit gives that reason. The frozen outline is set as
+``core_size`` in the layout settings, so the core no longer follows the
+netlist, and the die area is held as a goal of the sign-off configuration.
 
 14.2 Regions
 ~~~~~~~~~~~~
@@ -743,9 +753,7 @@ types lie on their left edge on M4, and their obstructions cover M1 to M4.
 The two macros of a pair stand 0.216 µm apart at their backs, because
 abutted backs leave their M4 obstructions closer than the spacing rule.
 
-The outline follows the netlist until RTL freeze. The layout of run 005 has
-a die of 351.6 x 177.9 µm and a core of 347.3 x 173.6 µm, 60.0% full at the
-start of placement with 111,031 synthesized cells, and 68% after routing.
+The frozen core is 68% full after routing (run 007).
 
 The two wrap buses route over the macro band on M6. With the register stage in
 the center column, no segment is longer than about 250 µm.

@@ -26,10 +26,11 @@ set dont_use_cells {DFFHQx4_* DFFLQ* SDF* ICG* DFFASR* DHL* DLL* *xp*_ASAP7_* *x
 
 # Cells plus macros over the core at the start of placement. The core
 # follows the netlist while core_size is empty; {width height} in um,
-# on the site grid, freezes it.
+# on the site grid, freezes it. It was frozen with the RTL at the size
+# that 60% gave the synthesized netlist.
 set target_utilization 0.60
 set aspect_ratio       2.0
-set core_size          {}
+set core_size          {347.274 173.61}
 
 # Die margin around the core, a multiple of both the row height and the
 # M4 pitch so that rows, tracks and macro pins share one grid
