@@ -284,3 +284,43 @@ ci:
 	if [ -n "$$early_job" ]; then wait $$early_job || status=1; tail -n 12 $(CI_DIR)/early.log; \
 	else echo "early sign-off: no placed design"; status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Own checks on given files
+# ----------------------------------------------------------------------
+
+# These check a layout, report or netlist as it stands and rebuild
+# nothing, so they also serve on a copy whose files were damaged on
+# purpose. LAYOUT_DEF and SCAN_NETLIST name other files.
+LAYOUT_DEF    ?= $(FINAL_DEF)
+CLOCK_CORNERS ?= SS FF
+ROUTE_REPORTS ?= $(FLOW_DIR)/reports
+
+.PHONY: check-def floorplan-def vt-mix-def clock-tree-def route-figures scan-sim-netlist
+
+check-def: floorplan-def vt-mix-def
+
+floorplan-def:
+	LAYOUT_DEF=$(LAYOUT_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+
+vt-mix-def:
+	LAYOUT_DEF=$(LAYOUT_DEF) $(OPENROAD) scripts/vt_mix.tcl
+
+# A routed DEF is extracted at each corner, which takes about ten
+# minutes a corner on the final DEF.
+clock-tree-def:
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    LAYOUT_DEF=$(LAYOUT_DEF) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+route-figures:
+	tclsh scripts/route_check.tcl $(ROUTE_REPORTS) signoff/pending
+
+scan-sim-netlist: $(CELL_DIR)/cells.f
+	@test -f $(SCAN_NETLIST) || { echo "FAIL scan_shift: no netlist $(SCAN_NETLIST)"; exit 1; }
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_TABLE=$(SCAN_TABLE) $(OPENROAD) scripts/scan_chains.tcl \
+	    > $(CHECK_DIR)/scan_chains.log 2>&1 || { tail -n 5 $(CHECK_DIR)/scan_chains.log; exit 1; }
+	$(SIM_RUN) $(SIM_NETLIST) -f $(CELL_DIR)/cells.f $(SCAN_NETLIST) $(SRAM_MODELS) \
+	    tests/scan/scan_shift_tb.sv --top scan_shift_tb +chains=$(SCAN_TABLE)

@@ -215,3 +215,54 @@ sources.VSS = [
     ["M9", 285.960, 168.465], ["M9", 285.960, 172.465],
     ["M9", 339.960, 168.465], ["M9", 339.960, 172.465],
 ]
+
+# ----------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------
+
+# Each build damages one file of the copy's build folder, and the
+# command runs one own check on it without rebuilding the layout. The
+# clock tree check runs on the final DEF, because the clock tree DEF
+# still misses skew and SRAM lead limits that later stages meet. It runs
+# at SS only, where the SRAM lead has its band, since extraction takes
+# about ten minutes a corner.
+
+[[fault]]
+name    = "wrap_register_west"
+build   = "tclsh tests/faults/wrap_register_west.tcl"
+command = "make floorplan-def"
+says    = "FAIL wrap_column"
+needs   = ["build/flow/final.def", "build/synth/pearlite.v"]
+
+[[fault]]
+name    = "slvt_cells"
+build   = "tclsh tests/faults/slvt_cells.tcl"
+command = "make vt-mix-def"
+says    = "FAIL vt_mix"
+needs   = ["build/flow/final.def"]
+
+[[fault]]
+name    = "sram_clock_on_leaf"
+build   = "tclsh tests/faults/sram_clock_on_leaf.tcl build/flow/final.def"
+command = "make clock-tree-def CLOCK_CORNERS=SS"
+says    = "FAIL sram_lead"
+needs   = ["build/flow/final.def"]
+
+[[fault]]
+name    = "router_violations"
+build   = "tclsh tests/faults/router_violations.tcl"
+command = "make route-figures"
+says    = "FAIL router_violations"
+
+[[fault]]
+name    = "arready_no_reset"
+patch   = "tests/faults/arready_no_reset.patch"
+command = "make xcheck"
+says    = "FAIL xcheck: axil_arready unknown"
+
+[[fault]]
+name    = "scan_enable_tied"
+build   = "tclsh tests/faults/scan_enable_tied.tcl"
+command = "make scan-sim-netlist"
+says    = "FAIL scan_shift"
+needs   = ["build/checks/pearlite_place.v"]
