@@ -217,6 +217,15 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# The die outline frozen with the RTL, 351.594 x 177.930 um
+[[goal]]
+figure = "die_area_um2"
+max    = 62560
+
+# ----------------------------------------------------------------------
 # Faults of the project's own checks
 # ----------------------------------------------------------------------
 
