@@ -31,7 +31,7 @@ export FLOW_BUILD   := $(FLOW_DIR)
 export NETLIST      := $(SYNTH_DIR)/pearlite.v
 export FLOW_THREADS := $(LAYOUT_THREADS)
 
-.PHONY: all synth floorplan pdn scan place cts route eco gds flow check picture \
+.PHONY: all synth floorplan pdn scan place cts route eco leakage gds flow check picture \
         check-cts check-final picture-final ci-flow signoff clean
 
 all: flow check picture
@@ -102,9 +102,14 @@ eco: route
 	$(call stage,eco,$(FLOW_DIR)/eco.hash,$(FLOW_DIR)/route.hash flow/eco.tcl $(FLOW_COMMON),\
 	    $(FLOW_DIR)/eco.odb,$(ROUTER_RUN) flow/eco.tcl)
 
+# Cells with slack are swapped to RVT on the routed database
+leakage: eco
+	$(call stage,leakage,$(FLOW_DIR)/leakage.hash,$(FLOW_DIR)/eco.hash flow/leakage.tcl $(FLOW_COMMON),\
+	    $(FLOW_DIR)/leakage.odb,$(ROUTER_RUN) flow/leakage.tcl)
+
 # The routed DEF is merged with the cell layouts by KLayout
-gds: eco
-	$(call stage,gds,$(FLOW_DIR)/gds.hash,$(FLOW_DIR)/eco.hash flow/gds.py,\
+gds: leakage
+	$(call stage,gds,$(FLOW_DIR)/gds.hash,$(FLOW_DIR)/leakage.hash flow/gds.py,\
 	    $(GDS),$(KLAYOUT_PYTHON) flow/gds.py $(FINAL_DEF) $(GDS))
 
 flow: gds
@@ -125,16 +130,19 @@ check-cts: cts
 	LAYOUT_DEF=$(FLOW_DIR)/cts.def CLOCK_CORNER=SS $(OPENROAD) scripts/clock_tree.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/cts.def CLOCK_CORNER=FF $(OPENROAD) scripts/clock_tree.tcl
 
-# Every check runs, and the target fails if any did.
-check-final: eco
+# Every check runs, and the target fails if any did. The final layout
+# has had the leakage ECO, so it must hold the RVT floor.
+RVT_MINIMUM := 0.30
+
+check-final: leakage
 	@status=0; \
 	LAYOUT_DEF=$(FINAL_DEF) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_tree.tcl || status=1; \
 	LAYOUT_DEF=$(FINAL_DEF) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_tree.tcl || status=1; \
-	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD) scripts/vt_mix.tcl || status=1; \
+	LAYOUT_DEF=$(FINAL_DEF) RVT_MINIMUM=$(RVT_MINIMUM) $(OPENROAD) scripts/vt_mix.tcl || status=1; \
 	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
-picture-final: eco
+picture-final: leakage
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(ROUTED_PICTURE) LAYOUT_VIEW=routed QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------
@@ -175,7 +183,7 @@ clean:
 # equiv EQUIV_NETLIST=build/synth/pearlite.v), and then only synthesis
 # is brought up to date for its stages.
 EQUIV_DIR     := $(BUILD)/equiv
-EQUIV_STAGES  := scan place cts route eco
+EQUIV_STAGES  := scan place cts route eco leakage
 EQUIV_NETLIST ?=
 
 .PHONY: equiv
@@ -304,7 +312,7 @@ floorplan-def:
 	LAYOUT_DEF=$(LAYOUT_DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
 vt-mix-def:
-	LAYOUT_DEF=$(LAYOUT_DEF) $(OPENROAD) scripts/vt_mix.tcl
+	LAYOUT_DEF=$(LAYOUT_DEF) RVT_MINIMUM=$(RVT_MINIMUM) $(OPENROAD) scripts/vt_mix.tcl
 
 # A routed DEF is extracted at each corner, which takes about ten
 # minutes a corner on the final DEF.

@@ -3,24 +3,6 @@
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
-# Settings
-# ----------------------------------------------------------------------
-
-# RVT share of logic cells, the least and the aim
-set rvt_minimum           0.30
-set rvt_target            0.35
-
-# Batch size as a share of logic cells
-set rvt_batch             0.04
-
-# Setup floor (ps) and the further slack that a candidate needs
-set leakage_setup_margin  10
-set leakage_slack_guard   40
-set leakage_revert_rounds 3
-
-set rvt_filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-
-# ----------------------------------------------------------------------
 # Database and RVT views
 # ----------------------------------------------------------------------
 
