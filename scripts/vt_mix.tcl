@@ -9,6 +9,10 @@
 
 set slvt_limit 0.35
 
+# The RVT floor holds only after the leakage ECO, so a placed DEF is
+# checked without it.
+set rvt_minimum [expr {[info exists ::env(RVT_MINIMUM)] ? $::env(RVT_MINIMUM) : 0.0}]
+
 proc fail {message} {
     puts "FAIL vt_mix: $message"
     exit 1
@@ -72,5 +76,10 @@ set slvt_share [expr {double([dict get $counts SLVT]) / $total}]
 if {$slvt_share > $slvt_limit} {
     fail [format "SLVT is %.1f%% of cells, over %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
 }
-puts [format "PASS vt_mix: SLVT is %.1f%% of cells, within %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+set rvt_share [expr {double([dict get $counts RVT]) / $total}]
+if {$rvt_share < $rvt_minimum} {
+    fail [format "RVT is %.1f%% of cells, under %.0f%%" [expr {100 * $rvt_share}] [expr {100 * $rvt_minimum}]]
+}
+puts [format "PASS vt_mix: SLVT is %.1f%% of cells, within %.0f%%, RVT %.1f%%, at least %.0f%%" \
+          [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}] [expr {100 * $rvt_share}] [expr {100 * $rvt_minimum}]]
 exit 0

@@ -251,6 +251,13 @@ says    = "FAIL vt_mix"
 needs   = ["build/flow/final.def"]
 
 [[fault]]
+name    = "rvt_cells_back"
+build   = "tclsh tests/faults/rvt_cells_back.tcl"
+command = "make vt-mix-def"
+says    = "FAIL vt_mix: RVT"
+needs   = ["build/flow/final.def"]
+
+[[fault]]
 name    = "sram_clock_on_leaf"
 build   = "tclsh tests/faults/sram_clock_on_leaf.tcl build/flow/final.def"
 command = "make clock-tree-def CLOCK_CORNERS=SS"
