@@ -11,7 +11,7 @@ set slvt_limit 0.35
 
 # The RVT floor holds only after the leakage ECO, so a placed DEF is
 # checked without it.
-set rvt_minimum [expr {[info exists ::env(RVT_MINIMUM)] ? $::env(RVT_MINIMUM) : 0.0}]
+set rvt_floor [expr {[info exists ::env(RVT_MINIMUM)] ? $::env(RVT_MINIMUM) : 0.0}]
 
 proc fail {message} {
     puts "FAIL vt_mix: $message"
@@ -77,9 +77,9 @@ if {$slvt_share > $slvt_limit} {
     fail [format "SLVT is %.1f%% of cells, over %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
 }
 set rvt_share [expr {double([dict get $counts RVT]) / $total}]
-if {$rvt_share < $rvt_minimum} {
-    fail [format "RVT is %.1f%% of cells, under %.0f%%" [expr {100 * $rvt_share}] [expr {100 * $rvt_minimum}]]
+if {$rvt_share < $rvt_floor} {
+    fail [format "RVT is %.1f%% of cells, under %.0f%%" [expr {100 * $rvt_share}] [expr {100 * $rvt_floor}]]
 }
 puts [format "PASS vt_mix: SLVT is %.1f%% of cells, within %.0f%%, RVT %.1f%%, at least %.0f%%" \
-          [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}] [expr {100 * $rvt_share}] [expr {100 * $rvt_minimum}]]
+          [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}] [expr {100 * $rvt_share}] [expr {100 * $rvt_floor}]]
 exit 0
