@@ -24,6 +24,12 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
 007    d8c55ff   ECO stage        +29.2 ps     0      +15.1 ps     0         0 router    41,164 µm², 68%
 007    d8c55ff   sign-off, slack  +36.0 ps     0      +14.1 ps FF  0         not run     41,164 µm², 68%
                                   (SS)
+008    c07f872   sign-off, by     +36.0 ps     0      +14.1 ps FF  0         0 beyond    41,164 µm², 68%
+                 check            (007)               (007)                  stock
+009    087ab08   leakage ECO      +29.3 ps     0      +15.0 ps     0         0 router    41,164 µm², 68%,
+                                                                                         35.0% RVT
+010    087ab08   sign-off, all    +36.2 ps     0      +14.7 ps FF  0         0 beyond    41,164 µm², 68%
+                 but the audits   (SS)                                       stock
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal
