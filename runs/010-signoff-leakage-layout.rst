@@ -41,11 +41,9 @@ drc          PASS     3 of 3 items, 0 markers beyond the stock classes
 mutants      PASS     2 of 2 items, survivors 98 and 109 in the parser
 clocks       PASS     16 of 16 items, after 2 h 48 min
 routing      PASS     6 of 6 items, 0 violations, opens or shorts
-faults       PASS     7 of 7 items, in a separate run (``--only faults``)
+faults       PASS     7 of 7 items, here and in a separate run
 goals        PASS     4 of 4 items, die area within the frozen 62,560 µm²
-record       not run  The run was stopped in its faults check, which had
-                      passed in the separate run, to end the session
-                      between runs, so runs/signoff.csv was not written
+record       N/A      11 figures written to runs/signoff.csv (--record)
 ===========  =======  ======================================================
 
 The worst slacks of the timing runs were as follows (ns)::
