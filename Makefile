@@ -32,9 +32,10 @@ export NETLIST      := $(SYNTH_DIR)/pearlite.v
 export FLOW_THREADS := $(LAYOUT_THREADS)
 
 .PHONY: all synth floorplan pdn scan place cts route eco leakage gds flow check picture \
-        check-cts check-final picture-final ci-flow signoff clean
+        check-cts check-final picture-final handoff handoff-physical \
+        handoff-sdc handoff-liberty ci-flow signoff clean
 
-all: flow check picture
+all: flow check picture handoff
 
 # ----------------------------------------------------------------------
 # Stage runner
@@ -146,6 +147,49 @@ picture-final: leakage
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(ROUTED_PICTURE) LAYOUT_VIEW=routed QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The views of the final layout for chip integration: GDS, LEF abstract,
+# netlists, SPEF, each mode's constraints, and a Liberty model per mode
+# and corner. Each session writes one part, and each Liberty model has a
+# session to its own corner.
+HANDOFF_DIR    := $(BUILD)/handoff
+HANDOFF_INPUTS := $(FLOW_DIR)/leakage.hash flow/handoff.tcl $(FLOW_COMMON)
+HANDOFF_VIEWS  := $(HANDOFF_DIR)/physical.hash $(HANDOFF_INPUTS)
+HANDOFF_RUN    := HANDOFF_DIR=$(HANDOFF_DIR) $(ROUTER_RUN) flow/handoff.tcl
+
+handoff-physical: leakage
+	$(call stage,handoff-physical,$(HANDOFF_DIR)/physical.hash,$(HANDOFF_INPUTS),\
+	    $(HANDOFF_DIR)/pearlite.spef,HANDOFF_VIEW=physical $(HANDOFF_RUN))
+
+handoff-sdc: handoff-physical
+	$(call stage,handoff-sdc-func,$(HANDOFF_DIR)/sdc-func.hash,$(HANDOFF_VIEWS),\
+	    $(HANDOFF_DIR)/pearlite_func.sdc,HANDOFF_VIEW=sdc HANDOFF_MODE=func $(HANDOFF_RUN))
+	$(call stage,handoff-sdc-shift,$(HANDOFF_DIR)/sdc-shift.hash,$(HANDOFF_VIEWS),\
+	    $(HANDOFF_DIR)/pearlite_shift.sdc,HANDOFF_VIEW=sdc HANDOFF_MODE=shift $(HANDOFF_RUN))
+
+handoff-liberty: handoff-physical
+	$(call stage,handoff-func-ss,$(HANDOFF_DIR)/func-ss.hash,$(HANDOFF_VIEWS),\
+	    $(HANDOFF_DIR)/pearlite_func_ss.lib,HANDOFF_VIEW=timing HANDOFF_MODE=func HANDOFF_CORNER=SS $(HANDOFF_RUN))
+	$(call stage,handoff-func-tt,$(HANDOFF_DIR)/func-tt.hash,$(HANDOFF_VIEWS),\
+	    $(HANDOFF_DIR)/pearlite_func_tt.lib,HANDOFF_VIEW=timing HANDOFF_MODE=func HANDOFF_CORNER=TT $(HANDOFF_RUN))
+	$(call stage,handoff-func-ff,$(HANDOFF_DIR)/func-ff.hash,$(HANDOFF_VIEWS),\
+	    $(HANDOFF_DIR)/pearlite_func_ff.lib,HANDOFF_VIEW=timing HANDOFF_MODE=func HANDOFF_CORNER=FF $(HANDOFF_RUN))
+	$(call stage,handoff-shift-ss,$(HANDOFF_DIR)/shift-ss.hash,$(HANDOFF_VIEWS),\
+	    $(HANDOFF_DIR)/pearlite_shift_ss.lib,HANDOFF_VIEW=timing HANDOFF_MODE=shift HANDOFF_CORNER=SS $(HANDOFF_RUN))
+	$(call stage,handoff-shift-tt,$(HANDOFF_DIR)/shift-tt.hash,$(HANDOFF_VIEWS),\
+	    $(HANDOFF_DIR)/pearlite_shift_tt.lib,HANDOFF_VIEW=timing HANDOFF_MODE=shift HANDOFF_CORNER=TT $(HANDOFF_RUN))
+	$(call stage,handoff-shift-ff,$(HANDOFF_DIR)/shift-ff.hash,$(HANDOFF_VIEWS),\
+	    $(HANDOFF_DIR)/pearlite_shift_ff.lib,HANDOFF_VIEW=timing HANDOFF_MODE=shift HANDOFF_CORNER=FF $(HANDOFF_RUN))
+
+handoff: gds handoff-physical handoff-sdc handoff-liberty
+	cp $(GDS) $(HANDOFF_DIR)/pearlite.gds
+	@cd $(HANDOFF_DIR) && ls -l pearlite.gds pearlite.lef pearlite.v pearlite_pg.v pearlite.spef \
+	    pearlite_func.sdc pearlite_shift.sdc pearlite_func_ss.lib pearlite_func_tt.lib pearlite_func_ff.lib \
+	    pearlite_shift_ss.lib pearlite_shift_tt.lib pearlite_shift_ff.lib
+
+# ----------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------
 
@@ -170,7 +214,7 @@ signoff: flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds \
-	    $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(LOG_DIR)
+	    $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(LOG_DIR) $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------
 # Equivalence

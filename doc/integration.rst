@@ -1,0 +1,159 @@
+==================================
+Pearlite-ADM Integration Notes
+==================================
+
+These notes are for the chip that places the ``pearlite`` block. The ports,
+registers and behaviour are given in the interface description, and the
+clocks, budgets and floorplan in sections 12 to 16 of the specification.
+
+-------------
+1 Views
+-------------
+
+``make handoff`` writes the views of the final layout (the routed database
+after the timing and leakage ECOs) to ``build/handoff``. The views are given
+in the following table.
+
+=========================  =====================================================
+File                       Contents
+=========================  =====================================================
+``pearlite.gds``           Layout with the kit's cells merged, as sign-off reads
+                           it
+``pearlite.lef``           Abstract: outline, signal pins, supply pins and an
+                           obstruction over the whole die on every layer
+``pearlite.v``             Netlist without the physical-only cells (taps,
+                           fillers and decaps), for timing and simulation
+``pearlite_pg.v``          Netlist of every cell with its supply connections,
+                           for LVS
+``pearlite.spef``          Parasitics of every net, for all corners
+``pearlite_func.sdc``      Constraints of the ``func`` mode, written flat
+``pearlite_shift.sdc``     Constraints of the ``shift`` mode, written flat
+``pearlite_func_ss.lib``   Liberty model of the block in the ``func`` mode at
+                           SS; the six models, one for each mode (``func``,
+                           ``shift``) and corner (``ss``, ``tt``, ``ff``), are
+                           named ``pearlite_MODE_CORNER.lib``
+=========================  =====================================================
+
+Each part is written in a layout session of its own by ``flow/handoff.tcl``,
+and a part is written again only when its inputs change. None of these files
+is committed.
+
+1.1 Liberty models
+~~~~~~~~~~~~~~~~~~
+
+Each model is written in a session that has only its own corner's libraries
+loaded. With several corners loaded, a model can take the slow corner's
+clock-to-output delays into the fast view, which hides hold misses at the
+top.
+
+The models are written without the ports' driver cells. The block's own
+constraints put a ``BUFx4`` driver on every input, and a model written with it
+would count that driver into every arc from an input, on the clock ports too.
+The top times its own drivers.
+
+The arcs count from the clock ports, so they carry the block's clock insertion
+delay. For example, the clock-to-output delay of ``ring_w_tx_tvalid`` into
+the smallest load is 485 ps at SS, 355 ps at TT and 281 ps at FF (models of
+the layout of commit 087ab08).
+
+The SRAMs have a typical-only timing view, which the block's constraints
+derate by 10% at every corner. Every arc that passes through an SRAM is
+therefore an estimate.
+
+1.2 Parasitics
+~~~~~~~~~~~~~~
+
+The kit gives one set of extraction rules, so one SPEF serves all three
+corners. Sign-off extracts the layout again with its own rules.
+
+1.3 Constraints
+~~~~~~~~~~~~~~~
+
+The written constraints are the block's own context: clocks on the ports,
+port delays, driver cells, loads, uncertainty and derates. The port delays
+count from the mean clock arrival at the port registers (specification
+section 13), so they name a register's clock pin as the reference pin. They
+serve to time the block alone, not the top.
+
+---------------
+2 Physical
+---------------
+
+2.1 Outline and pins
+~~~~~~~~~~~~~~~~~~~~
+
+The die is 351.594 x 177.930 µm (62,559 µm²), with the core 2.16 µm inside
+it on every side. The origin is the lower-left corner. The block's 2,983
+signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges, as section 14.3 of the specification gives.
+
+2.2 Layers
+~~~~~~~~~~
+
+Signals route on M2 to M7 and the power mesh takes M8 and M9, so the abstract
+blocks every layer over the whole die, and the top routes nothing over the
+block. Wires reach the pins from outside the outline.
+
+2.3 Supplies
+~~~~~~~~~~~~
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 2.0 µm wide,
+each rail every 10.8 µm and the two rails alternating at half that pitch.
+The static IR drop figures of the README assume that each rail is fed at bump
+points on M9 on a 50 µm square grid, the two rails offset by half a pitch,
+each bump with a 16 µm pad (specification section 15). A top that feeds the
+straps more sparsely adds drop of its own.
+
+-------------------
+3 Clocks and resets
+-------------------
+
+``clk`` (741 ps) and ``ctl_clk`` (1482 ps) come from one divider at the
+chip's clock controller, with their rising edges aligned. Every path between
+them is timed as a synchronous path, so the top must keep them aligned at the
+block's ports. Both run at 10 ns in the ``shift`` mode.
+
+The block's clock trees have the insertion delays that the following table
+gives: the latest arrival at a flip-flop (late, derated) and the mean, from
+the clock tree check on the final layout of commit 087ab08 (run 011). The
+neighbours' trees are expected to have the same capped insertion delay, so
+that the port budgets hold.
+
+===========  ======  ==================  ==================
+Clock        Cap     SS, latest (mean)   FF, latest (mean)
+===========  ======  ==================  ==================
+``clk``      380 ps  306.9 ps (259.0)    199.6 ps (166.1)
+``ctl_clk``  450 ps  285.6 ps (259.0)    178.6 ps (161.6)
+===========  ======  ==================  ==================
+
+The SRAMs' clock pins lead the mean of the ``clk`` flip-flops by 35.1 to
+47.4 ps at SS and 20.9 to 35.0 ps at FF, on purpose (specification
+section 12).
+
+Both resets, ``rst_n`` and ``ctl_rst_n``, are synchronous and active low, and
+each must come from a register of the chip's reset controller in its own clock
+domain. The block has no synchronizer.
+
+--------
+4 Test
+--------
+
+The block has 16 scan chains on the ports ``scan_in[15:0]`` and
+``scan_out[15:0]`` with ``scan_en``, all on the south edge. Chain 15 holds
+the ``ctl_clk`` flip-flops and the other 15 chains the ``clk`` flip-flops,
+so no chain crosses between the two trees. Shift runs at 100 MHz on both
+clocks with ``scan_en`` high, and ``scan_en`` is held low in functional
+operation. The chains and their lengths are listed by the scan check in
+``build/checks/scan_chains.txt``.
+
+-----------------------
+5 What was not checked
+-----------------------
+
+Sign-off judges the layout, not the views. The following was not run:
+
+- No top-level design has read the Liberty models or the abstract, so the
+  models have not been compared against flat timing of the block.
+- The abstract has not been checked against the GDS.
+- The netlist with supplies has not been run through LVS against the GDS
+  outside sign-off, which runs its own LVS on the layout.
