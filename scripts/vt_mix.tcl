@@ -4,8 +4,8 @@
 
 # Run in openroad with LAYOUT_DEF set to a placed or routed DEF. Prints
 # the count and share of each flavour, then PASS or FAIL against the
-# specification's SLVT limit, and exits non-zero on a FAIL or on
-# anything that cannot be read.
+# specification's SLVT limit, the RVT floor and the implant width, and
+# exits non-zero on a FAIL or on anything that cannot be read.
 
 set slvt_limit 0.35
 
@@ -71,6 +71,64 @@ dict for {flavour count} $counts {
     puts [format "%-6s %8d %7.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
 }
 puts [format "%-6s %8d" total $total]
+
+# ----------------------------------------------------------------------
+# Implant strips
+# ----------------------------------------------------------------------
+
+# The LVT and SLVT implants are drawn over each cell of their flavour
+# and merge across abutting cells; RVT has no implant. A run of one
+# flavour narrower than the implant's minimum horizontal width (108 nm
+# in the kit's design rules, section 3.7) breaks that rule, which the
+# sign-off deck does not check. Fillers, taps and decaps count here.
+set implant_width 0.108
+set dbu [$block getDefUnits]
+set min_width [expr {round($implant_width * $dbu)}]
+
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]]} continue
+    switch -regexp -- [$master getName] {
+        {_ASAP7_75t_SL$} { set flavour SLVT }
+        {_ASAP7_75t_L$}  { set flavour LVT }
+        default          { set flavour RVT }
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $flavour [$inst getName]]
+}
+
+set strips 0
+set examples {}
+dict for {y cells} $rows {
+    set run_start ""
+    set run_end ""
+    set run_flavour ""
+    set run_name ""
+    foreach cell [concat [lsort -integer -index 0 $cells] [list {{} {} END {}}]] {
+        lassign $cell left right flavour name
+        if {$flavour eq $run_flavour && $left == $run_end} {
+            set run_end $right
+            continue
+        }
+        if {$run_flavour in {LVT SLVT} && $run_end - $run_start < $min_width} {
+            incr strips
+            if {[llength $examples] < 3} {
+                lappend examples [format "%s %s at (%.3f, %.3f) %.0f nm wide" $run_flavour $run_name \
+                    [expr {double($run_start) / $dbu}] [expr {double($y) / $dbu}] \
+                    [expr {1000.0 * ($run_end - $run_start) / $dbu}]]
+            }
+        }
+        set run_start $left
+        set run_end $right
+        set run_flavour $flavour
+        set run_name $name
+    }
+}
+puts [format "implant runs under %.0f nm: %d" [expr {1000 * $implant_width}] $strips]
+if {$strips} {
+    fail "$strips LVT or SLVT strips narrower than [expr {round(1000 * $implant_width)}] nm, first [join $examples {; }]"
+}
 
 set slvt_share [expr {double([dict get $counts SLVT]) / $total}]
 if {$slvt_share > $slvt_limit} {

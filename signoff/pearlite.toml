@@ -258,6 +258,13 @@ says    = "FAIL vt_mix: RVT"
 needs   = ["build/flow/final.def"]
 
 [[fault]]
+name    = "lvt_filler_strips"
+build   = "tclsh tests/faults/lvt_filler_strips.tcl"
+command = "make vt-mix-def"
+says    = "LVT or SLVT strips narrower than 108 nm"
+needs   = ["build/flow/final.def"]
+
+[[fault]]
 name    = "sram_clock_on_leaf"
 build   = "tclsh tests/faults/sram_clock_on_leaf.tcl build/flow/final.def"
 command = "make clock-tree-def CLOCK_CORNERS=SS"
