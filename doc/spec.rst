@@ -122,7 +122,9 @@ The latency run drives the rx ports with the periodic 5-in-8 pattern (5
 beats, then 3 idle cycles) continued across packet boundaries, at each of its
 8 phases. An upstream hop that idles longer inside a packet delays the later
 beats of that packet, and that delay is the upstream hop's pacing, which the
-budget leaves out.
+budget leaves out. An egress beat that ends exactly on a PRB boundary starts
+no PRB and waits for no later ingress beat. It is held to the budget however
+late the next beat of its packet comes.
 
 The recompressor and its packer are the critical unit. The PRB-wide exponent
 fans out to 24 shifters and a 384-bit variable-width packer, so the exponent is
@@ -861,8 +863,10 @@ workload     Both ring inputs at 5 beats in 8 with W = 8, drops and inserts.
              Prints ``FIGURE ring_gbps``, the lower direction's egress data
              rate, against the goal of at least 200 Gb/s
 latency      Pass-through with equal widths and no inserts, every burst phase
-             at W = 8 and W = 16. Prints ``FIGURE latency_cycles``, the largest
-             per-beat latency, against the goal of at most 19
+             at W = 8 and W = 16, and at every width a beat that ends on a PRB
+             boundary ahead of a beat 12 cycles late. Fails on a beat over 19
+             cycles. Prints ``FIGURE latency_cycles``, the largest per-beat
+             latency on the pattern, against the goal of at most 19
 widths       Every ingress and egress width pair, width changes at section
              boundaries, clamping and saturation
 rules        Rule hits, lowest index, range edges, 1-PRB sections dropped, rule

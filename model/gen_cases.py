@@ -497,6 +497,7 @@ def run_workload(b):
 
 PATTERN_PERIOD = 8
 PATTERN_BEATS = 5
+LATE_BEAT = 12
 
 
 def pattern_slot(position):
@@ -585,6 +586,23 @@ def run_latency(b):
                 [entry for entry in covered[port] if entry[0] is not None])
             if missing:
                 raise ValueError("latency run leaves {} triples uncovered".format(missing))
+
+    # A beat that ends on a PRB boundary waits for no later beat. At every
+    # width the next beat comes LATE_BEAT cycles late, off the pattern, and
+    # the boundary beat is still held to the budget.
+    for width in range(8, 17):
+        b.set_widths(width, width)
+        size = 1 + 3 * width
+        count = next(n for n in range(1, 64) if (16 + n * size) % 32 == 0)
+        boundary = (16 + count * size) // 32 - 1
+        for phase in (0, 3):
+            b.barrier((EV_QUIET, 24, 0, 0))
+            for port in (WEST, EAST):
+                position = phase
+                for index, beat in enumerate(b.send(port, count + 3)):
+                    slot = pattern_slot(position + (LATE_BEAT if index == boundary + 1 else 0))
+                    beat.gap = slot - position
+                    position = slot + 1
 
 
 def run_widths(b):

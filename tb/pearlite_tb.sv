@@ -64,6 +64,10 @@ module pearlite_tb;
   localparam int SAFE_DROP_GAP   = 5;
   localparam int WATCHDOG_CYCLES = 60000;
 
+  // latency budget, and the longest wait for a beat on the 5-in-8 pattern
+  localparam int LATENCY_BUDGET = 19;
+  localparam int PATTERN_WAIT   = 4;
+
   // A passing section that entered this many cycles before an insert header
   // was taken must leave ahead of the insert: its own direction's (gap rule)
   // or the other direction's wrapped onto the insert's port.
@@ -1185,6 +1189,7 @@ module pearlite_tb;
   int           marker_ends [2];
   int           unnamed_cuts = 0;
   int           latency_max = 0;
+  int           latency_boundary = 0;
   int           latency_by_width [int];
   longint       latency_at = 0;
   string        latency_where = "";
@@ -1268,6 +1273,7 @@ module pearlite_tb;
     int           nominal_prbs;
     int           number;
     int           compare;
+    logic         on_pattern;
     string        place;
     place = $sformatf("port %s tx", port == WEST ? "west" : "east");
     packet_open[port] = 1'b0;
@@ -1362,10 +1368,36 @@ module pearlite_tb;
           WINDOW_LINK | WINDOW_RESET | WINDOW_RATE, place, word[104]);
 
     if (outcome == OUTCOME_COMPLETE && slot == 0 && word[96]) begin
+
+      // A packet whose ingress idles longer than the pattern allows is paced
+      // upstream. Of its beats only those that end on a PRB boundary are held
+      // to the budget, because such a beat waits for no later ingress beat.
+      on_pattern = 1'b1;
+      for (int b = 1; b < packet_beats[port]; b++) begin
+        if (rx_beat_time.exists({key, 10'(b)}) && rx_beat_time.exists({key, 10'(b - 1)})
+            && rx_beat_time[{key, 10'(b)}] - rx_beat_time[{key, 10'(b - 1)}] > PATTERN_WAIT) begin
+          on_pattern = 1'b0;
+        end
+      end
       for (int b = 0; b < packet_beats[port]; b++) begin
         if (rx_beat_time.exists({key, 10'(b)})) begin
-          int latency;
+          int    latency;
+          logic  boundary;
+          logic  late;
+          string kind;
           latency = int'(packet_beat_time[port][b] - rx_beat_time[{key, 10'(b)}]);
+          boundary = b + 1 < packet_beats[port] && (32 * b + 16) % (1 + 3 * width) == 0;
+          late = rx_beat_time.exists({key, 10'(b + 1)})
+                 && rx_beat_time[{key, 10'(b + 1)}] - rx_beat_time[{key, 10'(b)}] > PATTERN_WAIT;
+          kind = "";
+          if (boundary) kind = ", ends on a PRB boundary";
+          if (boundary && late && latency > latency_boundary) latency_boundary = latency;
+          if (test_name == "latency" && (on_pattern || boundary) && latency > LATENCY_BUDGET) begin
+            mismatch($sformatf("%s %s: beat %0d of %0d (W' = %0d%s) out %0d cycles after its ingress beat, over the budget of %0d",
+                               place, key_name(key), b, packet_beats[port], width, kind, latency,
+                               LATENCY_BUDGET));
+          end
+          if (!on_pattern) continue;
           if (!latency_by_width.exists(width) || latency > latency_by_width[width]) begin
             latency_by_width[width] = latency;
           end
@@ -1927,6 +1959,7 @@ module pearlite_tb;
       end
       foreach (latency_by_width[w]) $display("largest latency at W = %0d: %0d cycles", w, latency_by_width[w]);
       $display("largest latency %0d cycles, out at cycle %0d: %s", latency_max, latency_at, latency_where);
+      $display("largest latency of a PRB boundary beat ahead of a late beat: %0d cycles", latency_boundary);
       $display("FIGURE latency_cycles %0d", latency_max);
     end
     $display("run %s finished at cycle %0d with %0d mismatches", test_name, cycle, error_count);
