@@ -30,6 +30,8 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
                                                                                          35.0% RVT
 010    087ab08   sign-off, all    +36.2 ps     0      +14.7 ps FF  0         0 beyond    41,164 µm², 68%
                  but the audits   (SS)                                       stock
+011    087ab08   sign-off, whole  +36.2 ps     0      +14.7 ps FF  0         0 beyond    41,164 µm², 68%
+                 (SIGNOFF PASS)   (SS)                                       stock
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal

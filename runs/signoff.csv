@@ -4,9 +4,12 @@ pearlite,bench_ring_gbps,215.1
 pearlite,cell_area_um2,22634.1
 pearlite,core_area_um2,60290.2
 pearlite,die_area_um2,62559.1
+pearlite,excepted_endpoints,0
+pearlite,exceptions,2
 pearlite,hold_slack_ns,0.014668
 pearlite,period_ns,0.741
 pearlite,power_mw,146.686
 pearlite,setup_slack_ns,0.036191
 pearlite,synth_cells,111017
+pearlite,timed_endpoints,140746
 pearlite,wire_length_um,1.44303e+06
