@@ -826,7 +826,10 @@ Cells are LVT by default. SLVT is used only where timing needs it, and stays at
 or below 35% of cells at every stage. After closure, the leakage ECO swaps
 cells with slack to RVT on the routed database until RVT is at least 30% of
 cells. The ECO adds no setup or hold violation at any corner and keeps the
-insertion delay within its cap.
+insertion delay within its cap. The LVT and SLVT implants must be at least
+108 nm wide in every row (ASAP7 design rule manual, section 3.7), so the ECO
+places the fillers again with RVT fillers among them, and the Vt mix check
+fails on a narrower run of either flavour.
 
 -------
 16 Test
