@@ -23,6 +23,7 @@ PICTURE      := $(FLOW_DIR)/pearlite_place.png
 ROUTED_PICTURE := $(FLOW_DIR)/pearlite_route.png
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_CONFIG := signoff/pearlite.toml
+LEAKAGE_CONFIG := signoff/pearlite_leakage.toml
 
 # Four jobs keep a whole sign-off run of this block near 30 GB
 SIGNOFF_JOBS   := 4
@@ -31,11 +32,11 @@ export FLOW_BUILD   := $(FLOW_DIR)
 export NETLIST      := $(SYNTH_DIR)/pearlite.v
 export FLOW_THREADS := $(LAYOUT_THREADS)
 
-.PHONY: all synth floorplan pdn scan place cts route eco leakage gds flow check picture \
-        check-cts check-final picture-final handoff handoff-physical \
-        handoff-sdc handoff-liberty ci-flow signoff clean
+.PHONY: all synth floorplan pdn scan place cts route eco gds flow check picture \
+        leakage leakage-gds check-cts check-final check-leakage picture-final handoff \
+        handoff-physical handoff-sdc handoff-liberty ci-flow signoff clean
 
-all: flow check picture handoff
+all: flow check picture leakage-gds handoff
 
 # ----------------------------------------------------------------------
 # Stage runner
@@ -103,17 +104,35 @@ eco: route
 	$(call stage,eco,$(FLOW_DIR)/eco.hash,$(FLOW_DIR)/route.hash flow/eco.tcl $(FLOW_COMMON),\
 	    $(FLOW_DIR)/eco.odb,$(ROUTER_RUN) flow/eco.tcl)
 
-# Cells with slack are swapped to RVT on the routed database
-leakage: eco
-	$(call stage,leakage,$(FLOW_DIR)/leakage.hash,$(FLOW_DIR)/eco.hash flow/leakage.tcl $(FLOW_COMMON),\
-	    $(FLOW_DIR)/leakage.odb,$(ROUTER_RUN) flow/leakage.tcl)
-
 # The routed DEF is merged with the cell layouts by KLayout
-gds: leakage
-	$(call stage,gds,$(FLOW_DIR)/gds.hash,$(FLOW_DIR)/leakage.hash flow/gds.py,\
+gds: eco
+	$(call stage,gds,$(FLOW_DIR)/gds.hash,$(FLOW_DIR)/eco.hash flow/gds.py,\
 	    $(GDS),$(KLAYOUT_PYTHON) flow/gds.py $(FINAL_DEF) $(GDS))
 
+# The frozen design ends with the timing ECO and its GDS
 flow: gds
+
+# ----------------------------------------------------------------------
+# Leakage-recovery ECO
+# ----------------------------------------------------------------------
+
+# Cells with slack are swapped to RVT on a copy of the frozen routed
+# database, in a build folder of its own, so that the frozen database
+# stays as the flow wrote it. The script holds its own settings.
+LEAKAGE_DIR := $(BUILD)/leakage
+LEAKAGE_DEF := $(LEAKAGE_DIR)/final.def
+LEAKAGE_GDS := $(LEAKAGE_DIR)/pearlite.gds
+
+leakage leakage-gds: private LOG_DIR := $(LEAKAGE_DIR)/logs
+
+leakage: eco
+	$(call stage,leakage,$(LEAKAGE_DIR)/leakage.hash,$(FLOW_DIR)/eco.hash flow/leakage.tcl $(FLOW_COMMON),\
+	    $(LEAKAGE_DIR)/leakage.odb,cp $(FLOW_DIR)/eco.odb $(LEAKAGE_DIR)/start.odb && \
+	    FLOW_BUILD=$(LEAKAGE_DIR) $(ROUTER_RUN) flow/leakage.tcl)
+
+leakage-gds: leakage
+	$(call stage,leakage-gds,$(LEAKAGE_DIR)/gds.hash,$(LEAKAGE_DIR)/leakage.hash flow/gds.py,\
+	    $(LEAKAGE_GDS),$(KLAYOUT_PYTHON) flow/gds.py $(LEAKAGE_DEF) $(LEAKAGE_GDS))
 
 # ----------------------------------------------------------------------
 # Checks and picture
@@ -131,33 +150,41 @@ check-cts: cts
 	LAYOUT_DEF=$(FLOW_DIR)/cts.def CLOCK_CORNER=SS $(OPENROAD) scripts/clock_tree.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/cts.def CLOCK_CORNER=FF $(OPENROAD) scripts/clock_tree.tcl
 
-# Every check runs, and the target fails if any did. The final layout
-# has had the leakage ECO, so it must hold the RVT floor.
+# Every check runs, and the target fails if any did. The RVT floor
+# belongs to the leakage ECO, so the frozen layout is checked without it.
 RVT_MINIMUM := 0.30
 
-check-final: leakage
+check-final: gds
 	@status=0; \
 	LAYOUT_DEF=$(FINAL_DEF) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_tree.tcl || status=1; \
 	LAYOUT_DEF=$(FINAL_DEF) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_tree.tcl || status=1; \
-	LAYOUT_DEF=$(FINAL_DEF) RVT_MINIMUM=$(RVT_MINIMUM) $(OPENROAD) scripts/vt_mix.tcl || status=1; \
+	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD) scripts/vt_mix.tcl || status=1; \
 	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
-picture-final: leakage
+check-leakage: leakage-gds
+	@status=0; \
+	LAYOUT_DEF=$(LEAKAGE_DEF) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	LAYOUT_DEF=$(LEAKAGE_DEF) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	LAYOUT_DEF=$(LEAKAGE_DEF) RVT_MINIMUM=$(RVT_MINIMUM) $(OPENROAD) scripts/vt_mix.tcl || status=1; \
+	LAYOUT_DEF=$(LEAKAGE_DEF) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+picture-final: gds
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(ROUTED_PICTURE) LAYOUT_VIEW=routed QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# The views of the final layout for chip integration: GDS, LEF abstract,
-# netlists, SPEF, each mode's constraints, and a Liberty model per mode
-# and corner. Each session writes one part, and each Liberty model has a
-# session to its own corner.
+# The views of the leakage ECO's layout for chip integration: GDS, LEF
+# abstract, netlists, SPEF, each mode's constraints, and a Liberty model
+# per mode and corner. Each session writes one part, and each Liberty
+# model has a session to its own corner.
 HANDOFF_DIR    := $(BUILD)/handoff
-HANDOFF_INPUTS := $(FLOW_DIR)/leakage.hash flow/handoff.tcl $(FLOW_COMMON)
+HANDOFF_INPUTS := $(LEAKAGE_DIR)/leakage.hash flow/handoff.tcl $(FLOW_COMMON)
 HANDOFF_VIEWS  := $(HANDOFF_DIR)/physical.hash $(HANDOFF_INPUTS)
-HANDOFF_RUN    := HANDOFF_DIR=$(HANDOFF_DIR) $(ROUTER_RUN) flow/handoff.tcl
+HANDOFF_RUN    := HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BUILD=$(LEAKAGE_DIR) $(ROUTER_RUN) flow/handoff.tcl
 
 handoff-physical: leakage
 	$(call stage,handoff-physical,$(HANDOFF_DIR)/physical.hash,$(HANDOFF_INPUTS),\
@@ -183,8 +210,8 @@ handoff-liberty: handoff-physical
 	$(call stage,handoff-shift-ff,$(HANDOFF_DIR)/shift-ff.hash,$(HANDOFF_VIEWS),\
 	    $(HANDOFF_DIR)/pearlite_shift_ff.lib,HANDOFF_VIEW=timing HANDOFF_MODE=shift HANDOFF_CORNER=FF $(HANDOFF_RUN))
 
-handoff: gds handoff-physical handoff-sdc handoff-liberty
-	cp $(GDS) $(HANDOFF_DIR)/pearlite.gds
+handoff: leakage-gds handoff-physical handoff-sdc handoff-liberty
+	cp $(LEAKAGE_GDS) $(HANDOFF_DIR)/pearlite.gds
 	@cd $(HANDOFF_DIR) && ls -l pearlite.gds pearlite.lef pearlite.v pearlite_pg.v pearlite.spef \
 	    pearlite_func.sdc pearlite_shift.sdc pearlite_func_ss.lib pearlite_func_tt.lib pearlite_func_ff.lib \
 	    pearlite_shift_ss.lib pearlite_shift_tt.lib pearlite_shift_ff.lib
@@ -198,23 +225,38 @@ handoff: gds handoff-physical handoff-sdc handoff-liberty
 ci-flow: route
 	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending
 
-# The whole sign-off run and the project's own checks on the final
-# layout, all of which run even if one before them fails
-signoff: flow
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+# The whole sign-off runs of the frozen design and of the leakage ECO,
+# side by side, and the project's own checks on both layouts. Every
+# part runs even if one before it fails. SIGNOFF_FLAGS can add --record
+# or --release to both runs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := $(BUILD)/signoff-logs
+
+signoff: flow leakage-gds handoff
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/pearlite.log 2>&1 & frozen_job=$$!; \
+	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/pearlite_leakage.log 2>&1 & leakage_job=$$!; \
 	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-leakage || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
-	$(MAKE) --no-print-directory equiv || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/eco.odb || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LEAKAGE_DIR)/leakage.odb EQUIV_DIR=$(BUILD)/equiv-leakage || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_leakage.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CHECK_DIR)/pearlite_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CHECK_DIR)/pearlite_leakage.v || status=1; \
+	wait $$frozen_job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite.log; \
+	wait $$leakage_job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite_leakage.log; \
 	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds \
-	    $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(LOG_DIR) $(HANDOFF_DIR)
+	    $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(LOG_DIR) $(LEAKAGE_DIR) $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------
 # Equivalence
@@ -226,8 +268,8 @@ clean:
 # ends the search. Any netlist or database can be given instead (make
 # equiv EQUIV_NETLIST=build/synth/pearlite.v), and then only synthesis
 # is brought up to date for its stages.
-EQUIV_DIR     := $(BUILD)/equiv
-EQUIV_STAGES  := scan place cts route eco leakage
+EQUIV_DIR     ?= $(BUILD)/equiv
+EQUIV_STAGES  := scan place cts route eco
 EQUIV_NETLIST ?=
 
 .PHONY: equiv
@@ -282,8 +324,13 @@ $(CELL_DIR)/cells.f: tests/scan/seq_cells.v
 	done
 	@mv $@.new $@
 
-# A netlist of any layout stage's DEF, such as pearlite_final.v
+# A netlist of any layout stage's DEF, such as pearlite_final.v, and of
+# the leakage ECO's DEF
 $(CHECK_DIR)/pearlite_place.v: place
+$(CHECK_DIR)/pearlite_leakage.v: $(LEAKAGE_DEF)
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ $(OPENROAD) scripts/def_netlist.tcl > $(CHECK_DIR)/def_netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/def_netlist.log; exit 1; }
 $(CHECK_DIR)/pearlite_%.v: $(FLOW_DIR)/%.def
 	@mkdir -p $(CHECK_DIR)
 	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ $(OPENROAD) scripts/def_netlist.tcl > $(CHECK_DIR)/def_netlist.log 2>&1 \
@@ -355,8 +402,11 @@ check-def: floorplan-def vt-mix-def
 floorplan-def:
 	LAYOUT_DEF=$(LAYOUT_DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
+# The RVT floor holds only on the leakage ECO's layout (VT_FLOOR=0.30)
+VT_FLOOR ?= 0
+
 vt-mix-def:
-	LAYOUT_DEF=$(LAYOUT_DEF) RVT_MINIMUM=$(RVT_MINIMUM) $(OPENROAD) scripts/vt_mix.tcl
+	LAYOUT_DEF=$(LAYOUT_DEF) RVT_MINIMUM=$(VT_FLOOR) $(OPENROAD) scripts/vt_mix.tcl
 
 # A routed DEF is extracted at each corner, which takes about ten
 # minutes a corner on the final DEF.

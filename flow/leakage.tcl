@@ -1,14 +1,34 @@
 # ----------------------------------------------------------------------
-# leakage.tcl    RVT swaps on the routed database
+# leakage.tcl    RVT swaps on a copy of the frozen routed database
 # ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+# RVT share of logic cells, the least and the aim
+set rvt_minimum           0.30
+set rvt_target            0.35
+
+# Batch size as a share of logic cells
+set rvt_batch             0.04
+
+# Setup floor (ps) and the further slack that a candidate needs
+set leakage_setup_margin  10
+set leakage_slack_guard   40
+set leakage_revert_rounds 3
+
+set rvt_filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------
 # Database and RVT views
 # ----------------------------------------------------------------------
 
-set timing_corners {SS FF}
+# The build folder holds start.odb, a copy of the frozen eco database.
+# TT is timed beside SS and FF for its leakage figures.
+set timing_corners {SS TT FF}
 source flow/setup.tcl
-load_stage eco
+load_stage start
 set ::clock_tree_built 1
 
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -103,7 +123,12 @@ proc leakage_report {file} {
     report_checks -path_delay max -corner SS -format slack_only -digits 1 >> $file
     report_checks -path_delay min -corner FF -format slack_only -digits 1 >> $file
     report_clock_latency -digits 1    >> $file
-    report_power -corner SS -digits 3 >> $file
+    foreach corner {SS TT} {
+        set channel [open $file a]
+        puts $channel "\nPower at $corner"
+        close $channel
+        report_power -corner $corner -digits 3 >> $file
+    }
 }
 
 # ----------------------------------------------------------------------

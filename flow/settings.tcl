@@ -137,21 +137,3 @@ set route_layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
 
 # Each flavour's implant needs fillers of its own
 set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# ----------------------------------------------------------------------
-# Leakage ECO
-# ----------------------------------------------------------------------
-
-# RVT share of logic cells, the least and the aim
-set rvt_minimum           0.30
-set rvt_target            0.35
-
-# Batch size as a share of logic cells
-set rvt_batch             0.04
-
-# Setup floor (ps) and the further slack that a candidate needs
-set leakage_setup_margin  10
-set leakage_slack_guard   40
-set leakage_revert_rounds 3
-
-set rvt_filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

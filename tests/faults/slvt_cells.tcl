@@ -7,7 +7,7 @@
 # one, because the build folder of a copy may share its files with the
 # original by hard links.
 
-set def_file build/flow/final.def
+set def_file [expr {$argc ? [lindex $argv 0] : "build/flow/final.def"}]
 set input  [open $def_file r]
 set output [open $def_file.fault w]
 fconfigure $input  -buffersize 1048576 -translation binary

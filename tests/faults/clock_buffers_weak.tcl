@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# clock_buffers_weak.tcl    Clock tree buffers turned to BUFx2 RVT
+# ----------------------------------------------------------------------
+
+# Every buffer that the tree builder placed (clkbuf_*) becomes the
+# smallest RVT buffer, so that insertion grows far past its limit, while
+# pins and wires stay as they are. The DEF is written to a new file and
+# renamed over the old one, because the build folder of a copy may share
+# its files with the original by hard links.
+
+set def_file [expr {$argc ? [lindex $argv 0] : "build/flow/final.def"}]
+set input  [open $def_file r]
+set output [open $def_file.fault w]
+fconfigure $input  -buffersize 1048576 -translation binary
+fconfigure $output -buffersize 1048576 -translation binary
+
+set in_components 0
+set changed 0
+while {[gets $input line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        puts $output $line
+        fcopy $input $output
+        break
+    } elseif {$in_components && [regsub {^(\s*- clkbuf_\S+ )BUFx\S+_ASAP7_75t_\S+ } $line {\1BUFx2_ASAP7_75t_R } line]} {
+        incr changed
+    }
+    puts $output $line
+}
+close $input
+close $output
+
+if {!$changed} {
+    file delete $def_file.fault
+    puts "clock_buffers_weak: no tree buffer in $def_file"
+    exit 1
+}
+file rename -force $def_file.fault $def_file
+puts "clock_buffers_weak: $changed tree buffers turned to BUFx2_ASAP7_75t_R"
