@@ -17,7 +17,7 @@ set spec_wrap_segment  250.0
 
 # Tolerances of this check
 set utilization_margin 0.01
-set chain_spread       0.10
+set chain_excess       0.02
 
 set failures 0
 
@@ -549,14 +549,19 @@ for {set chain 0} {$chain < $spec_chains} {incr chain} {
 }
 
 if {[llength $lengths] == $spec_chains} {
-    set mean [expr {[tcl::mathop::+ {*}$lengths] / double($spec_chains)}]
     set longest  [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     item scan_chain_count [expr {![llength $chain_faults] && $scan_chains == $spec_chains}] \
         [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "$spec_chains chains, each in one clock domain"}]
     item scan_chain_cover [expr {$visited == $scan_flops}] "$visited of $scan_flops scan flip-flops on the chains"
-    item scan_chain_balance [expr {$longest <= (1 + $chain_spread) * $mean && $shortest >= (1 - $chain_spread) * $mean}] \
-        [format "lengths %d to %d around a mean of %.0f (limit %.0f%%)" $shortest $longest $mean [expr {100 * $chain_spread}]]
+
+    # The longest chain sets the shift cycles of every pattern. The
+    # ctl_clk chain is shorter, because no chain crosses between the
+    # clock trees, so the shortest is reported without a bound.
+    set ideal [expr {$scan_flops / double($spec_chains)}]
+    item scan_chain_balance [expr {$longest <= (1 + $chain_excess) * $ideal}] \
+        [format "longest chain %d flops, %+.1f%% against the ideal %.1f (limit +%.0f%%), shortest %d" \
+             $longest [expr {100 * ($longest / $ideal - 1)}] $ideal [expr {100 * $chain_excess}] $shortest]
 } else {
     item scan_chain_count 0 [join $chain_faults "; "]
 }
