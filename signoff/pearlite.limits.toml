@@ -76,3 +76,9 @@ max    = 19
 [[goal]]
 figure = "macro_area_um2"
 min    = 18258
+
+# Outline frozen with the RTL: a 351.594 x 177.930 um die, sized for 60%
+# starting utilization from the synthesized netlist.
+[[goal]]
+figure = "die_area_um2"
+max    = 62560
