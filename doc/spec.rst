@@ -59,6 +59,13 @@ Only LANES = 12 reaches the 200 Gb/s goal, so only 12 is built. At twelve lanes
 the pipeline is faster than the ring at every width (270 Gb/s at W = 8 and
 529 Gb/s at W = 16 against 216 Gb/s), and the neighbors need no pacing.
 
+The plan sized the block at about 80,000 cells. Synthesis gives 111,031 cells
+at LANES = 12, because twelve lanes are the one accepted size that carries the
+216 Gb/s line rate with no ingress backpressure, and the registers are set by
+the 416-bit record stages of each direction (decompressor, filter, drop FIFO,
+merge output and three recompressor stages). The planned size is therefore
+about 111,000 synthesized cells, within the ceiling of 160,000.
+
 A direction's load on its record slots is set by the sections that carry the
 most records per beat. A packet of n PRBs at W = 8 is 16 + 25n bytes. Three-PRB
 sections are the worst case, with 4 records in 3 beats, so at 5 beats in 8 a
@@ -838,7 +845,11 @@ fails on a narrower run of either flavour.
 Scan is full scan in 16 chains of near-equal length, stitched by placement
 after global placement. ``scan_out`` is tied to 0 in the RTL, and the chains
 are connected in the layout. The control domain's flip-flops form chain 15 of
-their own, so no chain crosses between the two clock trees. Shift runs at 100 MHz
+their own, so no chain crosses between the two clock trees. The longest chain
+sets the shift cycles of every pattern, so it may hold at most 2% more
+flip-flops than the ideal length, which is all scan flip-flops divided by 16.
+Chain 15 is shorter because it holds only the ``ctl_clk`` flip-flops, and the
+shortest chain is reported without a bound. Shift runs at 100 MHz
 on both clocks with ``scan_en`` high. ASAP7 scan flip-flops have no
 asynchronous reset, which suits the synchronous resets.
 
