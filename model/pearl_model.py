@@ -255,6 +255,7 @@ class Beat:
         self.gap = gap
         self.first = first
         self.overrun = overrun
+        self.lost = False
 
 
 class Barrier:
@@ -409,6 +410,15 @@ class Engine:
         if parser["resync"]:
             if beat.last:
                 parser["resync"] = False
+            return
+
+        # a beat lost on input overflow cuts the open section
+        if beat.lost:
+            if parser["open"] is not None:
+                self.end_short(parser["open"])
+                parser["open"] = None
+            parser["skip"] = False
+            parser["resync"] = not beat.last
             return
         raw = beat.data.to_bytes(BEAT_BYTES, "little")
         if beat.last:
@@ -582,6 +592,8 @@ class Engine:
                         break
                     if isinstance(entry, Beat):
                         self.parser_beat(port, entry, next_rules)
+                    elif isinstance(entry, LocalEvent) and entry.event[0] == EV_LINK:
+                        self.apply(entry.event)
             for direction in (EB, WB):
                 stream = scenario.inserts[direction]
                 while insert_position[direction] < len(stream):
@@ -606,6 +618,157 @@ class Engine:
                 for event in events:
                     self.apply(event)
         return self.sections
+
+
+class InputBuffer:
+    """Cycle rule of one parser's input buffer of 4 beats. It follows a
+    stream that starts with the parser idle and the buffer empty, takes
+    the cycles at the parser (one after the rx pins), and marks the beats
+    that the buffer loses. Records are emitted one a cycle, and an entry
+    freed in a cycle takes a beat from the next one."""
+
+    DEPTH = 4
+
+    def __init__(self, width):
+        self.width = width
+        self.entries = []
+        self.resync = False
+        self.packet_open = False
+        self.end_pending = False
+        self.phase = "header"
+        self.offset = 0
+        self.remaining = 0
+        self.size = prb_length(width)
+
+    def read(self):
+        """One cycle of the read side; returns the number of beats freed."""
+        entries = self.entries
+        present = len(entries)
+        if self.phase == "close":
+            self.phase = "header"
+            return 0
+        if self.phase == "skip":
+            if not present:
+                return 0
+            if entries[0]["last"]:
+                self.phase = "header"
+            return 1
+        if self.phase == "header":
+            if not present:
+                return 0
+            head = entries[0]
+            if head["last"] and head["size"] < HEADER_BYTES:
+                return 1
+            if head["count"] == 0:
+                self.phase = "header" if head["last"] else "skip"
+                return 1
+            self.offset = HEADER_BYTES
+            self.remaining = head["count"]
+            self.size = prb_length(self.width)
+            self.phase = "body"
+            return 0
+
+        # body: the next PRB fits, is cut by a tlast beat, or waits
+        end = self.offset + self.size
+        fit = False
+        cut = 0
+        for k in range(min(present, 3)):
+            if entries[k]["last"]:
+                fit = end <= BEAT_BYTES * k + entries[k]["size"]
+                cut = 0 if fit else k + 1
+                break
+            if end <= BEAT_BYTES * (k + 1):
+                fit = True
+                break
+        else:
+            fit = present >= 3
+        if cut:
+            self.offset = 0
+            self.phase = "header"
+            return cut
+        if not fit:
+            return 0
+        tail = next((k for k in range(min(present, 3)) if entries[k]["last"]), None)
+        consumed = end // BEAT_BYTES
+        self.remaining -= 1
+        if self.remaining == 0:
+            self.offset = 0
+            if tail is not None:
+                self.phase = "header"
+                return tail + 1
+            self.phase = "skip"
+            return consumed
+        self.offset = end % BEAT_BYTES
+        if tail is not None and ((tail == 0 and consumed) or (tail == 1 and consumed == 2)):
+            self.offset = 0
+            self.phase = "close"
+        return consumed
+
+    def cycle(self, beat, link):
+        full = len(self.entries) == self.DEPTH
+        arriving = beat is not None and link and not self.resync
+        taken = arriving and not self.end_pending and not full
+        lost = arriving and (self.end_pending or full)
+        end_written = self.end_pending and not full
+        freed = self.read()
+        del self.entries[:freed]
+
+        if not link:
+            self.resync = True
+        elif beat is not None and self.resync and beat.last:
+            self.resync = False
+        elif lost and not beat.last:
+            self.resync = True
+        cut = not link or lost
+        if self.packet_open and cut:
+            self.end_pending = True
+        elif end_written:
+            self.end_pending = False
+        if cut:
+            self.packet_open = False
+        elif taken:
+            self.packet_open = not beat.last
+
+        if taken:
+            size = BEAT_BYTES
+            if beat.last:
+                size = 0
+                while size < BEAT_BYTES and (beat.keep >> size) & 1:
+                    size += 1
+            count = (beat.data >> (8 * 7)) & 0xFF
+            self.entries.append({"size": size, "last": beat.last, "count": count})
+        elif end_written:
+            self.entries.append({"size": 0, "last": True, "count": 0})
+        return lost
+
+
+def mark_lost_beats(entries, width, link=True):
+    """Places the beats and link events of a stream on cycles as the
+    testbench's driver sends them, with no beat held by the 5-in-8 limit,
+    and marks the beats that the input buffer loses."""
+    beats = {}
+    links = {}
+    slot = 0
+    for entry in entries:
+        if isinstance(entry, Beat):
+            if not entry.overrun:
+                raise ValueError("a timed stream holds only beats that the driver never holds")
+            slot += entry.gap
+            beats[slot] = entry
+            slot += 1
+        elif isinstance(entry, LocalEvent) and entry.event[0] == EV_LINK:
+            links[slot] = bool(entry.event[2])
+        elif isinstance(entry, Barrier):
+            raise ValueError("a timed stream holds no barrier")
+    buffer = InputBuffer(width)
+    lost = []
+    for cycle in range(slot + 64):
+        link = links.get(cycle, link)
+        beat = beats.get(cycle)
+        if buffer.cycle(beat, link):
+            beat.lost = True
+            lost.append(beat)
+    return lost
 
 
 def hold_drop_fifo(sections, counters, depth=8):
