@@ -136,8 +136,17 @@ module pearlite_tb;
   logic [383:0] ins_data_pin [2];
   logic [31:0]  ins_tag_pin [2];
 
+  // A link change that a driver finds in its stream reaches the pin in the
+  // slot of the beat that the driver sends in the same step.
+  logic         link_planned [2] = '{1'b0, 1'b0};
+  logic         link_plan [2];
+
   always @(negedge clk) begin
     for (int i = 0; i < 2; i++) begin
+      if (link_planned[i]) begin
+        link_up[i] = link_plan[i];
+        link_planned[i] = 1'b0;
+      end
       rx_valid_pin[i] <= rx_valid[i];
       rx_data_pin[i] <= rx_data[i];
       rx_keep_pin[i] <= rx_keep[i];
@@ -462,6 +471,11 @@ module pearlite_tb;
 
         // a hold from an empty FIFO has an exact outcome, so it opens no window
         if (entry[319:288] == EV_DROP_HOLD) drop_gap_left[int'(entry[31:0])] = int'(entry[63:32]);
+        if (entry[319:288] == EV_LINK) begin
+          link_plan[int'(entry[31:0])] = entry[32];
+          link_planned[int'(entry[31:0])] = 1'b1;
+          add_window(cycle, cycle + 1, WINDOW_LINK);
+        end
         rx_index[port]++;
       end else if (entry[327:320] == RX_BARRIER) begin
         rx_arrived[port] <= int'(entry[319:288]) + 1;
