@@ -96,6 +96,9 @@ are as follows:
 * The neighbor sends at most 5 rx beats in any 8 consecutive cycles. The block
   never holds off rx, and it keeps the same limit on tx, closing beats
   included.
+* Beats above that limit can fill the parser's input buffer. The beats that
+  are then lost, the records that leave and the counts are given in the
+  Specification, section 3.
 * tkeep is read only on a tlast beat. The block sends tkeep all ones on every
   other tx beat. Bytes after the last valid byte of a tx beat are not defined.
 * ``ring_*_link_up`` is a level that covers both rx and tx of its port and may
@@ -269,16 +272,18 @@ i   Name              Counts
                       egress or is cut there by a link going down
 5   SHORT_SECTIONS    Sections ended short with a marker: a short packet, a
                       link going down on rx mid-section, a parser input
-                      overflow, a PRB of a dropped section that meets a full
-                      drop FIFO, and the three insert cases (early tag bit 30,
-                      a header before the count is complete, the timeout)
+                      overflow in an open packet, a PRB of a dropped section
+                      that meets a full drop FIFO, and the three insert cases
+                      (early tag bit 30, a header before the count is
+                      complete, the timeout)
 ==  ================  =========================================================
 
 A section can be counted in more than one counter. A packet cut at the egress,
 for example, counts in TX_SECTIONS and in DISCARD_SECTIONS, and a dropped
 section whose header meets a full FIFO counts in DROP_SECTIONS and
 DISCARD_SECTIONS. Beats that a parser discards while it resynchronizes are
-not a section and are not counted.
+not a section and are not counted, and neither is a packet whose first beat
+the parser loses on input overflow.
 
 The counters are 32 bits wide, wrap around and are kept in the clk domain.
 Both rst_n low and ctl_rst_n low clear them. Two events of one counter in one
@@ -444,6 +449,12 @@ and a testbench accepts both.
 +------------------------+------------------------------------------------------+
 | Closing beat against a | The closing beat goes first.                         |
 | waiting packet         |                                                      |
++------------------------+------------------------------------------------------+
+| Rx beat against a full | The arriving beat is lost and the stored beats are   |
+| parser input buffer    | kept, even when the parser frees an entry in that    |
+|                        | cycle. A beat that meets the pending end entry of a  |
+|                        | cut packet is lost as well (Specification,           |
+|                        | section 3).                                          |
 +------------------------+------------------------------------------------------+
 | AXI read and write to  | A read whose address handshake is in the same cycle  |
 | one register in one    | as the later of the two write handshakes returns the |

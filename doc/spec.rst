@@ -137,10 +137,66 @@ records of 25 bytes, which leaves 35 bytes. A burst of 3-PRB sections brings
 6.7 records against 5, which leaves 1.7 records (1.25 beats). Both backlogs
 drain in the 3 idle cycles of the pattern. The larger backlog is under two
 beats, and two more entries hold the beat under alignment and the next
-arriving beat, so an arriving beat never overwrites a waiting one. When rx
-traffic exceeds 5 beats in 8 and the buffer overflows, the open section is
-ended short with a marker (SHORT_SECTIONS) and the parser resynchronizes by
-discarding beats up to and including the next tlast.
+arriving beat, so an arriving beat never overwrites a waiting one.
+
+Rx traffic above 5 beats in 8, or a run of short packets (section 4.4), can
+still fill the buffer. A beat reaches the parser in the cycle after it is on
+the rx pins and is written into the buffer in that cycle, unless all 4 entries
+are occupied at the start of the cycle. The arriving beat is then lost, and
+the beats already stored are kept. A beat written in one cycle is stored from
+the next. The parser takes one of the steps in the following table per cycle,
+in stream order, and an entry freed by a step can take a beat from the next
+cycle on.
+
+====================  =====================================  ===================
+Step                  Cycle                                  Entries freed
+====================  =====================================  ===================
+Header record         First cycle with its beat stored       None
+PRB record            First cycle with all its bytes stored  Every beat whose
+                                                             bytes are all used
+Last PRB record       As a PRB record                        Up to the tlast
+                                                             beat if it is
+                                                             stored, otherwise
+                                                             as a PRB record
+End marker of a       First cycle with the tlast beat        Up to the tlast
+short packet          stored and too few bytes left for the  beat
+                      next PRB
+Skip                  Each cycle after the last PRB record   One beat
+                      until the tlast beat is freed
+Packet without a      Cycle of a tlast beat under 16 bytes   That beat, then
+section               or a header with numPrb = 0            skip steps to the
+                                                             tlast beat
+====================  =====================================  ===================
+
+A PRB that ends exactly at the end of a full tlast beat frees that beat, and
+the end marker of the short packet follows in the next cycle.
+
+A lost beat cuts an open packet, which is one whose earlier beats were
+written and whose tlast was not. The parser then writes an end entry into the
+buffer in the first cycle after the loss in which an entry is free, and every
+beat that arrives up to and including that cycle is lost too. The section
+ends with its header, the PRBs whose bytes all arrived ahead of the lost
+beat, and an end marker, and it counts once in SHORT_SECTIONS. Unless the
+lost beat is a tlast, the parser then discards beats up to and including the
+next tlast. A packet whose first beat is lost starts no section and is not
+counted, and its later beats are discarded up to its tlast. If the open
+packet's section was already complete (the trailing bytes of a long packet)
+or discarded for numPrb = 0, its end entry only ends the packet.
+
+``ring_*_link_up`` is sampled with the beats, and a beat that is on the rx
+pins while it is low is discarded. A link that goes down during an open
+packet cuts it as a lost beat does, from the first cycle in which the link is
+low. The cut takes one end entry and one parser cycle however long the link
+stays down, and a link that goes down between packets writes no end entry.
+
+For example, take a packet of at least 10 beats at W = 8 whose beats arrive
+in consecutive cycles at an idle parser, and count parser cycles from the
+arrival of beat 0. The header record is emitted in cycle 1 and PRB k in cycle
+k + 2. After PRB 6 in cycle 8 the buffer holds beats 5 to 8, so beat 9 is
+lost. The section leaves with its header, PRBs 0 to 9 (bytes 16 to 265, all
+in beats 0 to 8) and an end marker, and any later beats are discarded up to
+the tlast. If beat 9 is itself the tlast (a packet of 12 PRBs), a beat
+in cycle 10 is lost to the end entry and a beat in cycle 11 is taken.
 
 --------------
 4 Ring framing
@@ -854,10 +910,12 @@ the design has no latch.
 ---------------
 
 The reference model is bit-exact and generates the bench's stimulus and
-expected sections into ``tests/cases/``. The self-checking bench is written
-from this specification by someone other than the RTL's author. It compares
-sections per source in order with bit-exact content. Its 12 runs are planned
-to finish in 40 s together. The runs are given in the following table.
+expected sections into ``tests/cases/``. For bursts timed to the cycle it also
+follows the parser's input buffer step by step (section 3) and names the
+beats that are lost. The self-checking bench is written from this
+specification by someone other than the RTL's author. It compares sections
+per source in order with bit-exact content. Its 12 runs are planned to finish
+in 40 s together. The runs are given in the following table.
 
 ===========  ==================================================================
 Run          Checks
@@ -879,7 +937,11 @@ buffer       Admission, whole-section discard, bypass, 1-PRB sections through
 drop_ready   Drop ready gaps shorter and longer than the FIFO, 5-beat bursts at
              every phase
 links        Link down and up on each side mid-section and between packets,
-             both links down, a flap, wrap and return, closing beats
+             both links down, a flap, wrap and return, closing beats. Parser
+             input overflow on the west port with exact outcomes and counter
+             increments: the example of section 3, a lost tlast with a
+             one-beat packet behind it, and a two-cycle flap ahead of a
+             burst
 core_reset   Core reset alone in mid-traffic on every port, and an access in the
              first cycle after it
 ctl_reset    Control reset alone in mid-traffic and mid-transaction, and an
