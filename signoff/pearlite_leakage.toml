@@ -25,13 +25,11 @@ gds   = "$build/leakage/pearlite.gds"
 # ----------------------------------------------------------------------
 
 # The frozen DEF is written from the same database as eco.odb, which
-# only the router reads. The ECO swaps cell flavours and refills the
-# gaps, so only the fillers may differ in placement.
+# only the router reads. The ECO swaps cell flavours of equal footprint
+# and places the fillers again, which the placement item leaves out.
 [frozen]
-start  = "$build/flow/final.def"
-keep   = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree", "ports"]
-except = ["FILLER_*"]
-reason = "the fillers are placed again so that each takes the flavour of its neighbours, for the implant width"
+start = "$build/flow/final.def"
+keep  = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree", "ports"]
 
 # ----------------------------------------------------------------------
 # Goals of the ECO

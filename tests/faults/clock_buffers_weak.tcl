@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------
-# clock_buffers_weak.tcl    Clock tree buffers turned to BUFx2 RVT
+# clock_buffers_weak.tcl    Clock tree buffers turned to hold buffers
 # ----------------------------------------------------------------------
 
 # Every buffer that the tree builder placed (clkbuf_*) becomes the
-# smallest RVT buffer, so that insertion grows far past its limit, while
+# slowest hold buffer, so that insertion grows far past its limit, while
 # pins and wires stay as they are. The DEF is written to a new file and
 # renamed over the old one, because the build folder of a copy may share
 # its files with the original by hard links.
@@ -23,7 +23,7 @@ while {[gets $input line] >= 0} {
         puts $output $line
         fcopy $input $output
         break
-    } elseif {$in_components && [regsub {^(\s*- clkbuf_\S+ )BUFx\S+_ASAP7_75t_\S+ } $line {\1BUFx2_ASAP7_75t_R } line]} {
+    } elseif {$in_components && [regsub {^(\s*- clkbuf_\S+ )BUFx\S+_ASAP7_75t_\S+ } $line {\1HB1xp67_ASAP7_75t_L } line]} {
         incr changed
     }
     puts $output $line
@@ -37,4 +37,4 @@ if {!$changed} {
     exit 1
 }
 file rename -force $def_file.fault $def_file
-puts "clock_buffers_weak: $changed tree buffers turned to BUFx2_ASAP7_75t_R"
+puts "clock_buffers_weak: $changed tree buffers turned to HB1xp67_ASAP7_75t_L"
