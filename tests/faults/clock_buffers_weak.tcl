@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------
-# clock_buffers_weak.tcl    Clock tree buffers turned to hold buffers
+# clock_buffers_weak.tcl    Clock tree buffers turned from SLVT to RVT
 # ----------------------------------------------------------------------
 
-# Every buffer that the tree builder placed (clkbuf_*) becomes the
-# slowest hold buffer, so that insertion grows far past its limit, while
-# pins and wires stay as they are. The DEF is written to a new file and
-# renamed over the old one, because the build folder of a copy may share
-# its files with the original by hard links.
+# Every buffer that the tree builder placed (clkbuf_*) takes the RVT
+# flavour, so that insertion grows past its limit. The flavours share
+# footprint and pins, so the wires still reach them and the DEF can be
+# extracted. The DEF is written to a new file and renamed over the old
+# one, because the build folder of a copy may share its files with the
+# original by hard links.
 
 set def_file [expr {$argc ? [lindex $argv 0] : "build/flow/final.def"}]
 set input  [open $def_file r]
@@ -23,7 +24,7 @@ while {[gets $input line] >= 0} {
         puts $output $line
         fcopy $input $output
         break
-    } elseif {$in_components && [regsub {^(\s*- clkbuf_\S+ )BUFx\S+_ASAP7_75t_\S+ } $line {\1HB1xp67_ASAP7_75t_L } line]} {
+    } elseif {$in_components && [regsub {^(\s*- clkbuf_\S+ BUFx\S+_ASAP7_75t_)SL } $line {\1R } line]} {
         incr changed
     }
     puts $output $line
@@ -37,4 +38,4 @@ if {!$changed} {
     exit 1
 }
 file rename -force $def_file.fault $def_file
-puts "clock_buffers_weak: $changed tree buffers turned to HB1xp67_ASAP7_75t_L"
+puts "clock_buffers_weak: $changed tree buffers turned from SLVT to RVT"
