@@ -376,3 +376,31 @@ scan-sim-netlist: $(CELL_DIR)/cells.f
 	    > $(CHECK_DIR)/scan_chains.log 2>&1 || { tail -n 5 $(CHECK_DIR)/scan_chains.log; exit 1; }
 	$(SIM_RUN) $(SIM_NETLIST) -f $(CELL_DIR)/cells.f $(SCAN_NETLIST) $(SRAM_MODELS) \
 	    tests/scan/scan_shift_tb.sv --top scan_shift_tb +chains=$(SCAN_TABLE)
+
+# The hand-off views against the final DEF and against flat timing of
+# their own netlist and SPEF. Each mode and corner takes about three
+# minutes, so the shift mode is timed at SS and FF alone. HANDOFF_DIR,
+# LAYOUT_DEF and LAYOUT_SPEF name other files.
+LAYOUT_SPEF        ?= $(HANDOFF_DIR)/pearlite.spef
+VIEW_PARTS         ?= pins timing
+VIEW_CORNERS_FUNC  ?= SS TT FF
+VIEW_CORNERS_SHIFT ?= SS FF
+VIEW_RUN           := HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) \
+                      $(OPENROAD) scripts/check_views.tcl
+
+.PHONY: check-views
+
+check-views:
+	@status=0; \
+	if [[ " $(VIEW_PARTS) " == *" pins "* ]]; then \
+	    VIEW_CHECK=pins $(VIEW_RUN) || status=1; \
+	fi; \
+	if [[ " $(VIEW_PARTS) " == *" timing "* ]]; then \
+	    for corner in $(VIEW_CORNERS_FUNC); do \
+	        VIEW_CHECK=timing VIEW_MODE=func VIEW_CORNER=$$corner $(VIEW_RUN) || status=1; \
+	    done; \
+	    for corner in $(VIEW_CORNERS_SHIFT); do \
+	        VIEW_CHECK=timing VIEW_MODE=shift VIEW_CORNER=$$corner $(VIEW_RUN) || status=1; \
+	    done; \
+	fi; \
+	exit $$status
