@@ -241,6 +241,7 @@ if {$part eq "pins"} {
 
     set mismatches 0
     set counts [dict create SIGNAL 0 POWER 0 GROUND 0]
+    set edge_counts [dict create]
     dict for {name def_pin} $def_pins {
         dict incr counts [dict get $def_pin use]
         if {![dict exists $lef_pins $name]} {
@@ -266,6 +267,7 @@ if {$part eq "pins"} {
             continue
         }
         set def_edges [lsort -unique [lmap shape $def_shapes {edge {*}[lrange $shape 1 4] $die_width $die_height}]]
+        dict incr edge_counts [join $def_edges ,]
         set lef_edges [lsort -unique [lmap shape $lef_shapes {edge {*}[lrange $shape 1 4] {*}$size}]]
         if {$def_edges ne $lef_edges} {
             puts "  mismatch $name: edge $lef_edges in the LEF, $def_edges in the DEF"
@@ -282,6 +284,7 @@ if {$part eq "pins"} {
         [format "%d DEF pins (%d signal, %d power, %d ground), %d LEF pins, %d mismatches" \
              [dict size $def_pins] [dict get $counts SIGNAL] [dict get $counts POWER] \
              [dict get $counts GROUND] [dict size $lef_pins] $mismatches]
+    puts "check_views: pins by edge: [join [lmap {side count} [lsort -stride 2 $edge_counts] {list $side $count}] {, }]"
     puts [format "check_views: pins took %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
     finish
 }
@@ -306,6 +309,9 @@ set samples {
     axil_rready          ctl_clk  axil_rdata[0]        ctl_clk  axil_bvalid          ctl_clk
     axil_awready         ctl_clk
     clk                  clk      ctl_clk              ctl_clk
+}
+if {$mode eq "shift"} {
+    lappend samples scan_in\[0\] clk scan_in\[15\] ctl_clk scan_out\[0\] clk scan_out\[15\] ctl_clk
 }
 
 # Both sides are taken at 20 ps on every input, clocks included, and
@@ -544,14 +550,17 @@ proc flat_checks {port clock} {
     return $figures
 }
 
-# Clock-to-output delays, the latest and the earliest arrival at the port
+# Clock-to-output delays, the latest and the earliest arrival at the port.
+# Unconstrained paths count too, because the shift mode leaves the
+# functional outputs unconstrained and their delay is the same.
 proc flat_outputs {port clock} {
     set figures [dict create]
     set pin [get_ports $port]
     foreach {kind path_delay} {late max early min} {
         foreach edge {rise fall} {
-            set path_end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_to $pin -path_delay $path_delay] 0]
-            if {$path_end ne "" && ![$path_end is_unconstrained]} {
+            set path_end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_to $pin -path_delay $path_delay \
+                                      -unconstrained] 0]
+            if {$path_end ne ""} {
                 dict set figures [list $kind $edge] [picoseconds [$path_end data_arrival_time]]
             }
         }
