@@ -75,6 +75,63 @@ count from the mean clock arrival at the port registers (specification
 section 13), so they name a register's clock pin as the reference pin. They
 serve to time the block alone, not the top.
 
+1.4 Checks of the views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` compares the views in ``build/handoff`` with the final
+DEF and with flat timing of the hand-off netlist and SPEF. It rebuilds
+nothing, and ``HANDOFF_DIR``, ``LAYOUT_DEF`` and ``LAYOUT_SPEF`` can name
+other files. The abstract must have the die size of the DEF and exactly the
+DEF's pins, each with the same direction, use, layer, shapes and die edge.
+
+For each model, sampled ports of every group are timed flat at the same
+mode and corner, with the corner's libraries and the block's derates, and
+with the driver cells and port delays removed as for the model. Both sides
+are taken at 20 ps on every input, clocks included, and 2.88 fF on every
+output. The following figures must lie within 2 ps or 2%, whichever is
+larger:
+
+- setup and hold of inputs, counted from the port to the register's clock
+  pin as the model counts them, without uncertainty;
+- the latest and earliest clock-to-output delay of outputs;
+- the latest and earliest insertion delay of ``clk`` and ``ctl_clk``.
+
+The ``shift`` mode is checked at SS and FF only, because each mode and
+corner takes about three minutes, and its samples add the scan ports
+``scan_in[0]``, ``scan_out[0]`` (``clk``), ``scan_in[15]`` and
+``scan_out[15]`` (``ctl_clk``). The largest differences found on the views of
+the final layout are given in the following table, as the model's figure
+less the flat one, over the arcs that both sides have.
+
+=======  ======  ========  ========  ========  ========  ====================
+Mode     Corner  Ring      Local     Control   Clocks    Result
+=======  ======  ========  ========  ========  ========  ====================
+func     SS      -0.90 ps  -0.94 ps  -1.33 ps  -0.67 ps  pass
+func     TT      +0.52 ps  -0.66 ps  -0.79 ps  -0.62 ps  pass
+func     FF      -0.42 ps  -0.44 ps  -0.52 ps  +0.03 ps  pass
+shift    SS      -0.53 ps  -0.94 ps  -1.33 ps  -6.10 ps  fail, 12 of 28 ports
+shift    FF      +0.41 ps  -0.44 ps  -0.52 ps  -6.81 ps  fail, 12 of 28 ports
+=======  ======  ========  ========  ========  ========  ====================
+
+The whole check took 15 minutes at four threads, of which the pins took
+8 seconds and each mode and corner about three minutes.
+
+The ``shift`` mode fails. Under its constraints, flat timing has no clock
+arrival past the clock gates: at SS the ``CLK`` pin of
+``u_eb.u_ring_rx.beat_gate.u_icg`` has its clock at 149.9 ps and the
+``GCLK`` pin has none. The registers behind the gates, the first register
+of scan chain 0 among them, therefore give no setup, hold or
+clock-to-output figure, and the earliest ``ctl_clk`` insertion is 6 to 7 ps
+later than in the model. The ``shift`` models equal the ``func`` models
+within 0.01 ps apart from the minimum period, so they do not follow the
+mode's case analysis either. Until this is resolved, the ``shift`` models
+should be read as estimates.
+
+Note that the models' setup and hold constraints carry the block's derates,
+and their delays do not. The flat delays agree with the models only with the
+derates removed. A top must therefore apply its own derate to the model's
+delays, and must not derate its checks.
+
 ---------------
 2 Physical
 ---------------
@@ -152,8 +209,9 @@ operation. The chains and their lengths are listed by the scan check in
 
 Sign-off judges the layout, not the views. The following was not run:
 
-- No top-level design has read the Liberty models or the abstract, so the
-  models have not been compared against flat timing of the block.
+- No top-level design has read the Liberty models or the abstract. The
+  models are compared with flat timing of the block on sampled ports only,
+  and the ``shift`` mode at SS and FF only.
 - The abstract has not been checked against the GDS.
 - The netlist with supplies has not been run through LVS against the GDS
   outside sign-off, which runs its own LVS on the layout.
