@@ -315,8 +315,10 @@ if {$mode eq "shift"} {
 }
 
 # Both sides are taken at 20 ps on every input, clocks included, and
-# 2.88 fF on every output. These are the table points nearest the slew
-# of the constraints' BUFx4 driver and their 4 fF load.
+# 2.88 fF on every output. The load is the table point nearest the
+# constraints' 4 fF, and the slew a table point clear of the ideal ports
+# that the model was timed from. A point between table entries is
+# interpolated.
 set slew 20.0
 set load 2.88
 
@@ -599,17 +601,23 @@ foreach {port clock} $samples {
     if {[get_ports -quiet $port] eq ""} {
         stop "no port $port in the netlist"
     }
-    if {$port ni {clk ctl_clk} && [get_property [get_ports $port] direction] eq "input"} {
-        dict set flat $port [flat_checks $port $clock]
-    }
 }
-unset_timing_derate
-foreach {port clock} $samples {
-    if {$port in {clk ctl_clk}} {
-        dict set flat $port [flat_insertion $clock]
-    } elseif {[get_property [get_ports $port] direction] eq "output"} {
-        dict set flat $port [flat_outputs $port $clock]
+if {[catch {
+    foreach {port clock} $samples {
+        if {$port ni {clk ctl_clk} && [get_property [get_ports $port] direction] eq "input"} {
+            dict set flat $port [flat_checks $port $clock]
+        }
     }
+    unset_timing_derate
+    foreach {port clock} $samples {
+        if {$port in {clk ctl_clk}} {
+            dict set flat $port [flat_insertion $clock]
+        } elseif {[get_property [get_ports $port] direction] eq "output"} {
+            dict set flat $port [flat_outputs $port $clock]
+        }
+    }
+} message]} {
+    stop "flat timing of $port failed: $message"
 }
 
 set largest [dict create]
