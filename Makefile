@@ -241,7 +241,7 @@ signoff: flow leakage-gds handoff
 	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-leakage || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-views LAYOUT_DEF=$(LEAKAGE_DEF) || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/eco.odb || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LEAKAGE_DIR)/leakage.odb EQUIV_DIR=$(BUILD)/equiv-leakage || status=1; \
