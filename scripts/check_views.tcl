@@ -512,6 +512,22 @@ if {[catch {
     rename set_driving_cell {}
     rename view_set_driving_cell set_driving_cell
 
+    # The timer drops the rising edge through an integrated clock gate
+    # whose enable input is held constant, although the gate then passes
+    # the clock. Scan enable is therefore held at the scan flip-flops' SE
+    # pins alone, where it selects the scan data.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set scan_enables {}
+        foreach pin [get_pins -hierarchical */SE] {
+            if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend scan_enables $pin
+            }
+        }
+        if {![llength $scan_enables]} { error "no scan flip-flop has an SE pin" }
+        set_case_analysis 1 $scan_enables
+    }
+
     set_input_transition $slew [all_inputs]
     set_load $load [all_outputs]
 } message]} {
