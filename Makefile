@@ -228,15 +228,19 @@ ci-flow: route
 # The whole sign-off runs of the frozen design and of the leakage ECO,
 # side by side, and the project's own checks on both layouts. Every
 # part runs even if one before it fails. SIGNOFF_FLAGS can add --record
-# or --release to both runs.
-SIGNOFF_FLAGS ?=
+# or --release to both runs; FROZEN_SIGNOFF_FLAGS and
+# LEAKAGE_SIGNOFF_FLAGS set them for one run each, so that a release run
+# of one configuration can go beside a recording run of the other.
+SIGNOFF_FLAGS         ?=
+FROZEN_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
+LEAKAGE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LOGS  := $(BUILD)/signoff-logs
 
 signoff: flow leakage-gds handoff
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(FROZEN_SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_LOGS)/pearlite.log 2>&1 & frozen_job=$$!; \
-	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(LEAKAGE_SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_LOGS)/pearlite_leakage.log 2>&1 & leakage_job=$$!; \
 	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
