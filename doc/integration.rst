@@ -10,8 +10,10 @@ clocks, budgets and floorplan in sections 12 to 16 of the specification.
 1 Views
 -------------
 
-``make handoff`` writes the views of the final layout (the routed database
-after the timing and leakage ECOs) to ``build/handoff``. The views are given
+``make handoff`` writes the views of the leakage ECO's layout to
+``build/handoff``. That layout is the frozen routed database after the
+timing ECO, copied to ``build/leakage`` and given the leakage-recovery
+swaps, which change cell flavours only. The views are given
 in the following table.
 
 =========================  =====================================================
@@ -53,8 +55,9 @@ The top times its own drivers.
 
 The arcs count from the clock ports, so they carry the block's clock insertion
 delay. For example, the clock-to-output delay of ``ring_w_tx_tvalid`` into
-the smallest load is 485 ps at SS, 355 ps at TT and 281 ps at FF (models of
-the layout of commit 087ab08).
+the smallest load, with a clock transition of 20 ps, is 485 ps at SS, 355 ps
+at TT and 281 ps at FF (models of the leakage ECO's layout, commit 442e986,
+run 012).
 
 The SRAMs have a typical-only timing view, which the block's constraints
 derate by 10% at every corner. Every arc that passes through an SRAM is
@@ -97,11 +100,11 @@ larger:
 - the latest and earliest insertion delay of ``clk`` and ``ctl_clk``.
 
 The ``shift`` mode is checked at SS and FF only, because each mode and
-corner takes about three minutes, and its samples add the scan ports
+corner takes about two minutes, and its samples add the scan ports
 ``scan_in[0]``, ``scan_out[0]`` (``clk``), ``scan_in[15]`` and
-``scan_out[15]`` (``ctl_clk``). The largest differences found on the views of
-the final layout are given in the following table, as the model's figure
-less the flat one, over the arcs that both sides have.
+``scan_out[15]`` (``ctl_clk``). The largest differences found are given in
+the following table, as the model's figure less the flat one, over the arcs
+that both sides have.
 
 =======  ======  ========  ========  ========  ========  ====================
 Mode     Corner  Ring      Local     Control   Clocks    Result
@@ -109,23 +112,25 @@ Mode     Corner  Ring      Local     Control   Clocks    Result
 func     SS      -0.90 ps  -0.94 ps  -1.33 ps  -0.67 ps  pass
 func     TT      +0.52 ps  -0.66 ps  -0.79 ps  -0.62 ps  pass
 func     FF      -0.42 ps  -0.44 ps  -0.52 ps  +0.03 ps  pass
-shift    SS      -0.53 ps  -0.94 ps  -1.33 ps  -6.10 ps  fail, 12 of 28 ports
-shift    FF      +0.41 ps  -0.44 ps  -0.52 ps  -6.81 ps  fail, 12 of 28 ports
+shift    SS      -0.90 ps  -0.94 ps  -1.33 ps  -2.21 ps  pass
+shift    FF      -0.42 ps  -0.44 ps  -0.52 ps  -1.27 ps  pass
 =======  ======  ========  ========  ========  ========  ====================
 
-The whole check took 15 minutes at four threads, of which the pins took
-8 seconds and each mode and corner about three minutes.
+These are the figures of run 012 (commit 442e986), on the views of the
+leakage ECO's layout. At four threads the pins took 4.3 s and each mode and
+corner 118 to 141 s.
 
-The ``shift`` mode fails. Under its constraints, flat timing has no clock
-arrival past the clock gates: at SS the ``CLK`` pin of
-``u_eb.u_ring_rx.beat_gate.u_icg`` has its clock at 149.9 ps and the
-``GCLK`` pin has none. The registers behind the gates, the first register
-of scan chain 0 among them, therefore give no setup, hold or
-clock-to-output figure, and the earliest ``ctl_clk`` insertion is 6 to 7 ps
-later than in the model. The ``shift`` models equal the ``func`` models
-within 0.01 ps apart from the minimum period, so they do not follow the
-mode's case analysis either. Until this is resolved, the ``shift`` models
-should be read as estimates.
+In the ``shift`` mode the check holds scan enable at the scan flip-flops'
+``SE`` pins alone and not at the port. The open timer drops the rising
+clock edge through an integrated clock gate whose enable input is held
+constant (``u_eb.u_ring_rx.beat_gate.u_icg/GCLK`` then has only the falling
+arrival), although the gate then passes the clock, and the registers behind
+the 132 gates would be left unclocked. Timed so, the ``shift`` figures at SS
+agree with the models within 2.2 ps (``scan_out[0]``), the same as the
+``func`` ones. The ``shift`` models equal the ``func`` models within 0.01 ps
+apart from the minimum period, because the arcs from the ports to their
+first registers and from the last registers to the ports are the same in
+both modes.
 
 Note that the models' setup and hold constraints carry the block's derates,
 and their delays do not. The flat delays agree with the models only with the
@@ -172,7 +177,9 @@ block's ports. Both run at 10 ns in the ``shift`` mode.
 
 The block's clock trees have the insertion delays that the following table
 gives: the latest arrival at a flip-flop (late, derated) and the mean, from
-the clock tree check on the final layout of commit 087ab08 (run 011). The
+the clock tree check on the leakage ECO's layout of commit 442e986 (run 012).
+The frozen layout gives the same figures, because the ECO swaps no cell on a
+clock net. The
 neighbours' trees are expected to have the same capped insertion delay, so
 that the port budgets hold.
 

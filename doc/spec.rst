@@ -887,8 +887,9 @@ configuration.
 
 Cells are LVT by default. SLVT is used only where timing needs it, and stays at
 or below 35% of cells at every stage. After closure, the leakage ECO swaps
-cells with slack to RVT on the routed database until RVT is at least 30% of
-cells. The ECO adds no setup or hold violation at any corner and keeps the
+cells with slack to RVT on a copy of the frozen routed database until RVT is
+at least 30% of cells, and its layout, which is the one released, is signed
+off in a configuration of its own against the frozen one. The ECO adds no setup or hold violation at any corner and keeps the
 insertion delay within its cap. The LVT and SLVT implants must be at least
 108 nm wide in every row (ASAP7 design rule manual, section 3.7), so the ECO
 places the fillers again with RVT fillers among them, and the Vt mix check
