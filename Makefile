@@ -34,7 +34,8 @@ export FLOW_THREADS := $(LAYOUT_THREADS)
 
 .PHONY: all synth floorplan pdn scan place cts route eco gds flow check picture \
         leakage leakage-gds check-cts check-final check-leakage picture-final handoff \
-        handoff-physical handoff-sdc handoff-liberty ci-flow signoff clean
+        handoff-physical handoff-sdc handoff-liberty ci-flow signoff signoff-frozen \
+        signoff-leakage clean
 
 all: flow check picture leakage-gds handoff
 
@@ -226,36 +227,47 @@ ci-flow: route
 	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending
 
 # The whole sign-off runs of the frozen design and of the leakage ECO,
-# side by side, and the project's own checks on both layouts. Every
-# part runs even if one before it fails. SIGNOFF_FLAGS can add --record
-# or --release to both runs; FROZEN_SIGNOFF_FLAGS and
-# LEAKAGE_SIGNOFF_FLAGS set them for one run each, so that a release run
-# of one configuration can go beside a recording run of the other.
+# one after the other, each beside the project's own checks on its
+# layout. Two whole runs side by side ran out of the machine's 48 GB
+# (run 012), so they never overlap. Every part runs even if one before
+# it fails. SIGNOFF_FLAGS can add --record or --release to both runs,
+# and FROZEN_SIGNOFF_FLAGS and LEAKAGE_SIGNOFF_FLAGS to one each.
+# signoff-frozen and signoff-leakage each take about four hours.
 SIGNOFF_FLAGS         ?=
 FROZEN_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
 LEAKAGE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LOGS  := $(BUILD)/signoff-logs
 
-signoff: flow leakage-gds handoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-leakage || status=1; \
+	exit $$status
+
+signoff-frozen: flow
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(FROZEN_SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_LOGS)/pearlite.log 2>&1 & frozen_job=$$!; \
-	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(LEAKAGE_SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_LOGS)/pearlite_leakage.log 2>&1 & leakage_job=$$!; \
+	    > $(SIGNOFF_LOGS)/pearlite.log 2>&1 & job=$$!; \
 	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory check-leakage || status=1; \
-	$(MAKE) --no-print-directory check-views LAYOUT_DEF=$(LEAKAGE_DEF) || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/eco.odb || status=1; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LEAKAGE_DIR)/leakage.odb EQUIV_DIR=$(BUILD)/equiv-leakage || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_final.v || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_leakage.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CHECK_DIR)/pearlite_final.v || status=1; \
+	wait $$job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite.log; \
+	exit $$status
+
+signoff-leakage: leakage-gds handoff
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(LEAKAGE_SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/pearlite_leakage.log 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory check-leakage || status=1; \
+	$(MAKE) --no-print-directory check-views LAYOUT_DEF=$(LEAKAGE_DEF) || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LEAKAGE_DIR)/leakage.odb EQUIV_DIR=$(BUILD)/equiv-leakage || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_leakage.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CHECK_DIR)/pearlite_leakage.v || status=1; \
-	wait $$frozen_job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite.log; \
-	wait $$leakage_job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite_leakage.log; \
+	wait $$job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite_leakage.log; \
 	exit $$status
 
 clean:
