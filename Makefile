@@ -244,7 +244,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-leakage || status=1; \
 	exit $$status
 
-signoff-frozen: flow
+# The fault scan_enable_tied damages the placed netlist, so it is built
+# here although the own checks shift the final one.
+signoff-frozen: flow $(CHECK_DIR)/pearlite_place.v
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(FROZEN_SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_LOGS)/pearlite.log 2>&1 & job=$$!; \

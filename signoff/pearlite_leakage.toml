@@ -142,3 +142,24 @@ build   = "tclsh tests/faults/clock_buffers_weak.tcl build/leakage/final.def"
 command = "make clock-tree-def LAYOUT_DEF=build/leakage/final.def CLOCK_CORNERS=SS"
 says    = "FAIL insertion clk"
 needs   = ["build/leakage/final.def"]
+
+# The view check's faults damage one hand-off view each in the copy's
+# build folder: an abstract pin moved along its edge, and one delay
+# table of the func model at SS scaled by 1.2. The check then runs on
+# the damaged part alone.
+
+[[fault]]
+name    = "lef_pin_moved"
+build   = "tclsh tests/faults/lef_pin_moved.tcl"
+command = "make check-views VIEW_PARTS=pins LAYOUT_DEF=build/leakage/final.def"
+says    = "FAIL check_views: pins"
+needs   = ["build/handoff/pearlite.lef", "build/leakage/final.def"]
+
+[[fault]]
+name    = "model_arc_scaled"
+build   = "tclsh tests/faults/model_arc_scaled.tcl"
+command = "make check-views VIEW_PARTS=timing VIEW_CORNERS_FUNC=SS VIEW_CORNERS_SHIFT= LAYOUT_DEF=build/leakage/final.def"
+says    = "FAIL check_views: func SS ring_w_tx_tvalid"
+needs   = ["build/handoff/pearlite_func_ss.lib", "build/handoff/pearlite.v",
+           "build/handoff/pearlite.spef", "build/handoff/pearlite_func.sdc",
+           "build/handoff/pearlite.lef", "build/leakage/final.def"]
