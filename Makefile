@@ -245,8 +245,9 @@ signoff:
 	exit $$status
 
 # The fault scan_enable_tied damages the placed netlist, so it is built
-# here although the own checks shift the final one.
-signoff-frozen: flow $(CHECK_DIR)/pearlite_place.v
+# here although the own checks shift the final one. (CHECK_DIR is set
+# further down, so the path is written out.)
+signoff-frozen: flow $(BUILD)/checks/pearlite_place.v
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(FROZEN_SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_LOGS)/pearlite.log 2>&1 & job=$$!; \
