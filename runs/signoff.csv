@@ -13,3 +13,17 @@ pearlite,setup_slack_ns,0.036191
 pearlite,synth_cells,111017
 pearlite,timed_endpoints,140746
 pearlite,wire_length_um,1.44303e+06
+pearlite_leakage,bench_latency_cycles,18
+pearlite_leakage,bench_ring_gbps,215.1
+pearlite_leakage,cell_area_um2,22634.1
+pearlite_leakage,core_area_um2,60290.2
+pearlite_leakage,die_area_um2,62559.1
+pearlite_leakage,excepted_endpoints,0
+pearlite_leakage,exceptions,2
+pearlite_leakage,hold_slack_ns,0.014668
+pearlite_leakage,period_ns,0.741
+pearlite_leakage,power_mw,146.686
+pearlite_leakage,setup_slack_ns,0.036191
+pearlite_leakage,synth_cells,111017
+pearlite_leakage,timed_endpoints,140746
+pearlite_leakage,wire_length_um,1.44303e+06
