@@ -168,7 +168,7 @@ signoff`` run the two whole runs one after the other.
 
 In its place, ``signoff run signoff/pearlite_leakage.toml -j 4 --record
 --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions,goals``
-wrote the ECO's figures to the record. It ended after 1 h 41 min with
+wrote the ECO's figures to the record. It ended after 1 h 40 min with
 ``SIGNOFF FAIL pearlite_leakage (not signed off): 9 passed; failed:
 goals``. The nine checks that it ran passed, and the 14 figures that it
 wrote to ``runs/signoff.csv`` equal those of run 011 on the ECO's layout
@@ -198,15 +198,18 @@ The worst slacks of the timing runs were as follows (ns)::
     func  SS  setup 0.0362   hold 0.0351
     func  TT  setup 0.1252   hold 0.0229
     func  FF  setup 0.1699   hold 0.0147
-    shift SS  setup 6.7315   hold 0.0351
-    shift TT  setup 6.8011   hold 0.0229
-    shift FF  setup 6.8384   hold 0.0147
+    shift SS  setup 6.6253   hold 0.0351
+    shift TT  setup 6.7404   hold 0.0229
+    shift FF  setup 6.8060   hold 0.0147
 
 The worst setup path at SS runs from ``u_eb.u_packer.read_slot[1]`` to
 ``u_egress_east.tx_tkeep[24]`` with +36.2 ps, and the worst hold path at
 FF from ``u_eb.u_ring_rx.rx_data[58]`` to ``rx_data[59]`` with +14.7 ps.
 Against the frozen layout the ECO gained 0.2 ps of setup at SS and 0.6 ps
-of hold at FF, and lost none at any mode and corner.
+of hold at FF in the ``func`` mode. In the ``shift`` mode, at 10 ns, it
+lost 58, 33 and 16 ps of setup at SS, TT and FF from slacks of 6.6 ns and
+more, and hold did not change. The slacks in both tables are sign-off's
+figures from ``report.json``.
 
 A second run, ``--record --only frozen,ir,clocks,goals``, went beside the
 frozen design's release run of record 013 to give the remaining figures. It

@@ -32,6 +32,15 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
                  but the audits   (SS)                                       stock
 011    087ab08   sign-off, whole  +36.2 ps     0      +14.7 ps FF  0         0 beyond    41,164 µm², 68%
                  (SIGNOFF PASS)   (SS)                                       stock
+012    442e986   clean checkout;  +36.0 ps     0      +14.1 ps FF  0         0 beyond    41,164 µm², 68%
+                 frozen whole     (SS)                                       stock
+                 run, faults
+                 error
+012    442e986   clean checkout;  +36.2 ps     0      +14.7 ps FF  0         not run     41,164 µm², 68%,
+                 ECO, record      (SS)                                                   35.0% RVT
+                 checks only
+013    8a01e58   frozen release   +36.0 ps     0      +14.1 ps FF  0         0 beyond    41,164 µm², 68%
+                 (SIGNOFF PASS)   (SS)                                       stock
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal
