@@ -232,7 +232,7 @@ ci-flow: route
 # (run 012), so they never overlap. Every part runs even if one before
 # it fails. SIGNOFF_FLAGS can add --record or --release to both runs,
 # and FROZEN_SIGNOFF_FLAGS and LEAKAGE_SIGNOFF_FLAGS to one each.
-# signoff-frozen and signoff-leakage each take about four hours.
+# signoff-frozen and signoff-leakage each take two to four hours.
 SIGNOFF_FLAGS         ?=
 FROZEN_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
 LEAKAGE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
