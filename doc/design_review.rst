@@ -93,8 +93,8 @@ got.
 |      |          | so wrap register stages at one and | between the banks holds the    | with the wrap stages | PASS, 205 µm |
 |      |          | two thirds of the width land on    | clock entry, one register      | in the center column | longest      |
 |      |          | macros, and the nearest channel    | stage of each wrap bus and the | and their segment    | segment      |
-|      |          | sites leave a segment of about     | repeaters of the crossing      | lengths. CI          | (record 012) |
-|      |          | 216 µm.                            | local ports.                   | floorplan check.     |              |
+|      |          | sites leave a segment of about     | repeaters of the crossing      | lengths. CI          | (records 012 |
+|      |          | 216 µm.                            | local ports.                   | floorplan check.     | and 014)     |
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
 | R9   | Medium   | The macros need 50 ps of hold on   | The macro clock pins are       | Clock tree run       | lead 35 to   |
 |      |          | every input. Clocked with the      | clocked about 40 ps early on   | record with the      | 47 ps at SS, |
@@ -105,8 +105,8 @@ got.
 +------+----------+------------------------------------+--------------------------------+----------------------+--------------+
 | R10  | Not a    | The 380 ps insertion delay counted | No fault. Port budgets count   | Sign-off timing and  | clocks PASS, |
 |      | fault    | against the port budgets gives     | from the mean clock arrival at | clock checks.        | slack PASS   |
-|      |          | ring outputs at -50 ps and ring    | the port registers, because    |                      | (records 012 |
-|      |          | inputs failing hold by 91 ps.      | the neighbors have matched     |                      | and 013)     |
+|      |          | ring outputs at -50 ps and ring    | the port registers, because    |                      | (records 014 |
+|      |          | inputs failing hold by 91 ps.      | the neighbors have matched     |                      | and 015)     |
 |      |          |                                    | insertion. The port registers  |                      |              |
 |      |          |                                    | are held within 30 ps of the   |                      |              |
 |      |          |                                    | mean.                          |                      |              |

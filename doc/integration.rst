@@ -56,8 +56,8 @@ The top times its own drivers.
 The arcs count from the clock ports, so they carry the block's clock insertion
 delay. For example, the clock-to-output delay of ``ring_w_tx_tvalid`` into
 the smallest load, with a clock transition of 20 ps, is 485 ps at SS, 355 ps
-at TT and 281 ps at FF (models of the leakage ECO's layout, commit 442e986,
-run 012).
+at TT and 281 ps at FF (models of the leakage ECO's layout, release 1.0 at
+commit f1ef1e6, run 014).
 
 The SRAMs have a typical-only timing view, which the block's constraints
 derate by 10% at every corner. Every arc that passes through an SRAM is
@@ -116,9 +116,10 @@ shift    SS      -0.90 ps  -0.94 ps  -1.33 ps  -2.21 ps  pass
 shift    FF      -0.42 ps  -0.44 ps  -0.52 ps  -1.27 ps  pass
 =======  ======  ========  ========  ========  ========  ====================
 
-These are the figures of run 012 (commit 442e986), on the views of the
-leakage ECO's layout. At four threads the pins took 4.3 s and each mode and
-corner 118 to 141 s.
+These are the figures of run 014 (release 1.0, commit f1ef1e6), on the
+views of the leakage ECO's layout; run 012 at commit 442e986 gave the same
+views and figures. At four threads the pins took 4.8 s and each mode and
+corner 130 to 152 s.
 
 In the ``shift`` mode the check holds scan enable at the scan flip-flops'
 ``SE`` pins alone and not at the port. The open timer drops the rising
@@ -177,7 +178,8 @@ block's ports. Both run at 10 ns in the ``shift`` mode.
 
 The block's clock trees have the insertion delays that the following table
 gives: the latest arrival at a flip-flop (late, derated) and the mean, from
-the clock tree check on the leakage ECO's layout of commit 442e986 (run 012).
+the clock tree check on the leakage ECO's layout of release 1.0, commit
+f1ef1e6 (run 014).
 The frozen layout gives the same figures, because the ECO swaps no cell on a
 clock net. The
 neighbours' trees are expected to have the same capped insertion delay, so

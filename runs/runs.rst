@@ -43,6 +43,8 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
                  (SIGNOFF PASS)   (SS)                                       stock
 014    f1ef1e6   ECO release      +36.2 ps     0      +14.7 ps FF  0         0 beyond    41,164 µm², 68%,
                  (SIGNOFF PASS)   (SS)                                       stock       35.0% RVT
+015    f1ef1e6   frozen release   +36.0 ps     0      +14.1 ps FF  0         0 beyond    41,164 µm², 68%
+                 (SIGNOFF PASS)   (SS)                                       stock
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal
