@@ -265,25 +265,28 @@ i   Name              Counts
 3   TX_SECTIONS       The direction's packets started on either egress, own
                       or wrapped. Closing beats are not counted
 4   DISCARD_SECTIONS  Sections discarded whole: a header with numPrb = 0 at the
-                      parser or the insert port, a passing section refused by
-                      the merge buffer, a dropped section whose header meets a
-                      full drop FIFO, a section at the merge output with both
-                      links down, and a packet that meets a down link at the
-                      egress or is cut there by a link going down
+                      parser or the insert port, a packet whose first beat the
+                      parser loses at its input (not a tlast beat under 16
+                      bytes), a passing section refused by the merge buffer, a
+                      dropped section whose header meets a full drop FIFO, a
+                      section at the merge output with both links down, and a
+                      packet that meets a down link at the egress or is cut
+                      there by a link going down
 5   SHORT_SECTIONS    Sections ended short with a marker: a short packet, a
                       link going down on rx mid-section, a parser input
-                      overflow in an open packet, a PRB of a dropped section
-                      that meets a full drop FIFO, and the three insert cases
-                      (early tag bit 30, a header before the count is
-                      complete, the timeout)
+                      overflow in an open packet whose section is not yet
+                      complete, a PRB of a dropped section that meets a full
+                      drop FIFO, and the three insert cases (early tag bit
+                      30, a header before the count is complete, the
+                      timeout)
 ==  ================  =========================================================
 
 A section can be counted in more than one counter. A packet cut at the egress,
 for example, counts in TX_SECTIONS and in DISCARD_SECTIONS, and a dropped
 section whose header meets a full FIFO counts in DROP_SECTIONS and
 DISCARD_SECTIONS. Beats that a parser discards while it resynchronizes are
-not a section and are not counted, and neither is a packet whose first beat
-the parser loses on input overflow.
+not a section and are not counted. A packet whose first beat the parser loses
+is counted once, and its later beats, which the parser discards, are not.
 
 The counters are 32 bits wide, wrap around and are kept in the clk domain.
 Both rst_n low and ctl_rst_n low clear them. Two events of one counter in one
@@ -452,8 +455,10 @@ and a testbench accepts both.
 +------------------------+------------------------------------------------------+
 | Rx beat against a full | The arriving beat is lost and the stored beats are   |
 | parser input buffer    | kept, even when the parser frees an entry in that    |
-|                        | cycle. A beat that meets the pending end entry of a  |
-|                        | cut packet is lost as well (Specification,           |
+|                        | cycle. The pending end entry of a cut packet takes   |
+|                        | the first free entry, and a beat that meets it is    |
+|                        | written only if a second entry is free. A lost first |
+|                        | beat counts once in DISCARD_SECTIONS (Specification, |
 |                        | section 3).                                          |
 +------------------------+------------------------------------------------------+
 | AXI read and write to  | A read whose address handshake is in the same cycle  |

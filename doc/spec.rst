@@ -170,25 +170,46 @@ short packet          stored and too few bytes left for the  beat
                       next PRB
 Skip                  Each cycle after the last PRB record   One beat
                       until the tlast beat is freed
-Packet without a      Cycle of a tlast beat under 16 bytes   That beat, then
-section               or a header with numPrb = 0            skip steps to the
-                                                             tlast beat
+Packet without a      First cycle with its first beat        That beat, then
+section               stored, if that beat is a tlast under  skip steps to the
+                      16 bytes or holds a header with        tlast beat
+                      numPrb = 0
 ====================  =====================================  ===================
 
 A PRB that ends exactly at the end of a full tlast beat frees that beat, and
 the end marker of the short packet follows in the next cycle.
 
 A lost beat cuts an open packet, which is one whose earlier beats were
-written and whose tlast was not. The parser then writes an end entry into the
-buffer in the first cycle after the loss in which an entry is free, and every
-beat that arrives up to and including that cycle is lost too. The section
-ends with its header, the PRBs whose bytes all arrived ahead of the lost
-beat, and an end marker, and it counts once in SHORT_SECTIONS. Unless the
-lost beat is a tlast, the parser then discards beats up to and including the
-next tlast. A packet whose first beat is lost starts no section and is not
-counted, and its later beats are discarded up to its tlast. If the open
-packet's section was already complete (the trailing bytes of a long packet)
-or discarded for numPrb = 0, its end entry only ends the packet.
+written and whose tlast was neither written nor lost, and which was not cut
+before. The parser then writes an end entry into the buffer in the first cycle
+after the loss in which an entry is free. The end entry is a tlast beat with
+no bytes, so the steps of the table end the section at it. It always takes
+the first free entry. A beat that arrives while the end
+entry waits is written behind it only if a second entry is free at the start
+of the cycle, and is lost otherwise. The section ends with its header, the
+PRBs whose bytes all arrived ahead of the lost beat, and an end marker, and it
+counts once in SHORT_SECTIONS. If the open packet's section was already
+complete (the trailing bytes of a long packet) or discarded for numPrb = 0,
+its end entry only ends the packet.
+
+Cycles here are parser cycles, in which the beats reach the parser. A lost
+tlast ends its packet. After a beat lost in cycle c that is not a tlast, the
+parser resynchronizes: it discards every beat from cycle c + 1 up to and
+including the next tlast. These beats are not written and not lost, so a
+tlast that arrives while the end entry waits ends the discard. The first beat
+after it follows the rule for a waiting end entry.
+
+A beat that is lost while no packet is open is the first beat of a packet,
+because no beat is taken in while the parser resynchronizes, and every beat
+but a tlast is full (section 4.1). That packet
+starts no section and counts once in DISCARD_SECTIONS, unless the lost beat is
+a tlast beat of fewer than 16 bytes, which starts no section when it is
+received either. Unless the lost beat is a tlast, the parser discards the
+packet's later beats up to its tlast. The beats that the parser discards while
+it resynchronizes, after a lost beat, a core reset or a link going up, are not
+counted. The parser resynchronizes after a core reset, so the first packet
+that arrives after it, unless a closing beat comes first, is discarded and
+not counted.
 
 ``ring_*_link_up`` is sampled with the beats, and a beat that is on the rx
 pins while it is low is discarded. A link that goes down during an open
@@ -196,14 +217,23 @@ packet cuts it as a lost beat does, from the first cycle in which the link is
 low. The cut takes one end entry and one parser cycle however long the link
 stays down, and a link that goes down between packets writes no end entry.
 
-For example, take a packet of at least 10 beats at W = 8 whose beats arrive
-in consecutive cycles at an idle parser, and count parser cycles from the
-arrival of beat 0. The header record is emitted in cycle 1 and PRB k in cycle
+For example, take a packet of at least 10 beats and 11 PRBs at W = 8 whose
+beats arrive in consecutive cycles at an idle parser, and count parser cycles
+from the arrival of beat 0. The header record is emitted in cycle 1 and PRB k in cycle
 k + 2. After PRB 6 in cycle 8 the buffer holds beats 5 to 8, so beat 9 is
-lost. The section leaves with its header, PRBs 0 to 9 (bytes 16 to 265, all
-in beats 0 to 8) and an end marker, and any later beats are discarded up to
-the tlast. If beat 9 is itself the tlast (a packet of 12 PRBs), a beat
-in cycle 10 is lost to the end entry and a beat in cycle 11 is taken.
+lost. PRB 7 in cycle 9 frees beat 5, and the end entry takes that entry in
+cycle 10. The section leaves with its header, PRBs 0 to 9 (bytes 16 to 265,
+all in beats 0 to 8) and an end marker. With 13 PRBs the packet has 11 beats.
+Beat 9 is not its tlast, so the parser discards beat 10, which is the tlast,
+and receives the next packet from cycle 11 on. If beat 9 is itself the tlast
+(a packet of 12 PRBs), the end entry leaves no second free entry in cycle 10.
+A packet whose first beat arrives in that cycle loses it, counts once in
+DISCARD_SECTIONS, and is discarded up to its tlast. PRB 8 in cycle 10 frees
+beat 6, so if that packet has one beat, the first beat of the next packet in
+cycle 11 is taken.
+
+Release 1.0 of the block lost every beat that arrived while an end entry
+waited, and counted a packet whose first beat was lost in no register.
 
 --------------
 4 Ring framing
@@ -292,8 +322,9 @@ is not counted and leaves no record.
 A short packet gives two records (its header and its end marker) for as few
 as one beat, so a sustained run of one-beat short packets can bring more
 records than the parser's one per cycle even within 5 beats in 8. The input
-buffer then overflows, and the overflow rule of section 3 applies to the
-section open at that moment.
+buffer then overflows, and the overflow rule of section 3 applies. A packet
+open at that moment is ended short, and a packet whose first beat is lost is
+counted in DISCARD_SECTIONS.
 
 A closing beat is a one-beat packet with tkeep all zero and tlast, sent with
 tdata zero. A receiver starts no section on it, but its tlast ends
