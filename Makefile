@@ -35,9 +35,9 @@ export FLOW_THREADS := $(LAYOUT_THREADS)
 .PHONY: all synth floorplan pdn scan place cts route eco gds flow check picture \
         leakage leakage-gds check-cts check-final check-leakage picture-final handoff \
         handoff-physical handoff-sdc handoff-liberty ci-flow signoff signoff-frozen \
-        signoff-leakage clean
+        signoff-leakage signoff-parser-eco check-release-defs clean
 
-all: flow check picture leakage-gds handoff
+all: flow check picture leakage-gds parser-eco-gds handoff
 
 # ----------------------------------------------------------------------
 # Stage runner
@@ -136,6 +136,59 @@ leakage-gds: leakage
 	    $(LEAKAGE_GDS),$(KLAYOUT_PYTHON) flow/gds.py $(LEAKAGE_DEF) $(LEAKAGE_GDS))
 
 # ----------------------------------------------------------------------
+# Parser counting ECO
+# ----------------------------------------------------------------------
+
+# Release 1.1 changes the parser's overflow rule and counts its lost first
+# beats. The RTL, model, bench and cases of the change are a patch, which
+# is applied to a copy of the frozen sources. The patched RTL is
+# synthesised with the frozen settings, and the cones that differ from
+# the release 1.0 layout are copied into a copy of its database.
+PARSER_ECO_DIR     := $(BUILD)/parser_eco
+PARSER_ECO_SRC     := $(PARSER_ECO_DIR)/src
+PARSER_ECO_PATCH   := eco/parser_counting.patch
+PARSER_ECO_NETLIST := $(PARSER_ECO_DIR)/synth/pearlite.v
+PARSER_ECO_DEF     := $(PARSER_ECO_DIR)/final.def
+PARSER_ECO_GDS     := $(PARSER_ECO_DIR)/pearlite.gds
+PARSER_ECO_CONFIG  := signoff/pearlite_parser_eco.toml
+PARSER_ECO_INPUTS  := $(RTL_LIST) $(RTL) design.json $(sort $(wildcard model/* tb/*.sv tb/models/* tests/cases/*))
+ECO_LIBERTY        := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib.gz)) \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: parser-eco-src parser-eco-synth parser-eco-changes parser-eco parser-eco-gds check-parser-eco
+
+parser-eco-src parser-eco-synth parser-eco-changes parser-eco parser-eco-gds: private LOG_DIR := $(PARSER_ECO_DIR)/logs
+
+parser-eco-src:
+	$(call stage,parser-eco-src,$(PARSER_ECO_DIR)/src.hash,$(PARSER_ECO_PATCH) $(PARSER_ECO_INPUTS) scripts/eco_design.py,\
+	    $(PARSER_ECO_SRC)/design.json,rm -rf $(PARSER_ECO_SRC) && mkdir -p $(PARSER_ECO_SRC) && \
+	    cp -r rtl model tb tests design.json $(PARSER_ECO_SRC)/ && \
+	    patch -p1 -s -d $(PARSER_ECO_SRC) < $(PARSER_ECO_PATCH) && python3 scripts/eco_design.py $(PARSER_ECO_SRC))
+
+parser-eco-synth: parser-eco-src
+	$(call stage,parser-eco-synth,$(PARSER_ECO_DIR)/synth.hash,$(PARSER_ECO_DIR)/src.hash $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,\
+	    $(PARSER_ECO_NETLIST),$(SYNTH_RUN) $(PARSER_ECO_SRC)/files.f constraints/pearlite_func.sdc \
+	    $(PARSER_ECO_DIR)/synth $(SYNTH_THREADS))
+
+# The release 1.0 layout's netlist and the patched netlist are compared
+parser-eco-changes: parser-eco-synth leakage-gds $(BUILD)/checks/pearlite_leakage.v
+	$(call stage,parser-eco-changes,$(PARSER_ECO_DIR)/changes.hash,$(PARSER_ECO_DIR)/synth.hash $(LEAKAGE_DIR)/leakage.hash scripts/eco_cones.py,\
+	    $(PARSER_ECO_DIR)/changes.txt,python3 scripts/eco_cones.py --layout $(BUILD)/checks/pearlite_leakage.v \
+	    --target $(PARSER_ECO_NETLIST) --def $(LEAKAGE_DEF) --liberty $(ECO_LIBERTY) --out $(PARSER_ECO_DIR)/changes.txt)
+
+parser-eco: parser-eco-changes
+	$(call stage,parser-eco,$(PARSER_ECO_DIR)/parser_eco.hash,$(PARSER_ECO_DIR)/changes.hash $(LEAKAGE_DIR)/leakage.hash flow/parser_eco.tcl $(FLOW_COMMON),\
+	    $(PARSER_ECO_DIR)/parser_eco.odb,cp $(LEAKAGE_DIR)/leakage.odb $(PARSER_ECO_DIR)/start.odb && \
+	    ECO_CHANGES=$(PARSER_ECO_DIR)/changes.txt FLOW_BUILD=$(PARSER_ECO_DIR) NETLIST=$(PARSER_ECO_NETLIST) \
+	    $(ROUTER_RUN) flow/parser_eco.tcl)
+
+parser-eco-gds: parser-eco
+	$(call stage,parser-eco-gds,$(PARSER_ECO_DIR)/gds.hash,$(PARSER_ECO_DIR)/parser_eco.hash flow/gds.py,\
+	    $(PARSER_ECO_GDS),$(KLAYOUT_PYTHON) flow/gds.py $(PARSER_ECO_DEF) $(PARSER_ECO_GDS))
+
+# ----------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------
 
@@ -171,6 +224,14 @@ check-leakage: leakage-gds
 	LAYOUT_DEF=$(LEAKAGE_DEF) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
+check-parser-eco: parser-eco-gds
+	@status=0; \
+	LAYOUT_DEF=$(PARSER_ECO_DEF) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	LAYOUT_DEF=$(PARSER_ECO_DEF) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	LAYOUT_DEF=$(PARSER_ECO_DEF) RVT_MINIMUM=$(RVT_MINIMUM) $(OPENROAD) scripts/vt_mix.tcl || status=1; \
+	LAYOUT_DEF=$(PARSER_ECO_DEF) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
 picture-final: gds
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(ROUTED_PICTURE) LAYOUT_VIEW=routed QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
@@ -182,12 +243,31 @@ picture-final: gds
 # abstract, netlists, SPEF, each mode's constraints, and a Liberty model
 # per mode and corner. Each session writes one part, and each Liberty
 # model has a session to its own corner.
-HANDOFF_DIR    := $(BUILD)/handoff
-HANDOFF_INPUTS := $(LEAKAGE_DIR)/leakage.hash flow/handoff.tcl $(FLOW_COMMON)
+# The views are those of release 1.1. HANDOFF_RELEASE=1.0 writes release
+# 1.0's views from the leakage ECO's layout into build/handoff, where its
+# sign-off finds them.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_DIR    ?= $(BUILD)/handoff
+HANDOFF_LAYOUT := leakage
+HANDOFF_FLOW   := $(LEAKAGE_DIR)
+HANDOFF_STAGE  := leakage
+HANDOFF_GDS    := $(LEAKAGE_GDS)
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR    ?= $(BUILD)/handoff-1.1
+HANDOFF_LAYOUT := parser-eco
+HANDOFF_FLOW   := $(PARSER_ECO_DIR)
+HANDOFF_STAGE  := parser_eco
+HANDOFF_GDS    := $(PARSER_ECO_GDS)
+else
+$(error HANDOFF_RELEASE must be 1.0 or 1.1)
+endif
+HANDOFF_INPUTS := $(HANDOFF_FLOW)/$(HANDOFF_STAGE).hash flow/handoff.tcl $(FLOW_COMMON)
 HANDOFF_VIEWS  := $(HANDOFF_DIR)/physical.hash $(HANDOFF_INPUTS)
-HANDOFF_RUN    := HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BUILD=$(LEAKAGE_DIR) $(ROUTER_RUN) flow/handoff.tcl
+HANDOFF_RUN    := HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_STAGE=$(HANDOFF_STAGE) \
+                  $(ROUTER_RUN) flow/handoff.tcl
 
-handoff-physical: leakage
+handoff-physical: $(HANDOFF_LAYOUT)
 	$(call stage,handoff-physical,$(HANDOFF_DIR)/physical.hash,$(HANDOFF_INPUTS),\
 	    $(HANDOFF_DIR)/pearlite.spef,HANDOFF_VIEW=physical $(HANDOFF_RUN))
 
@@ -211,8 +291,8 @@ handoff-liberty: handoff-physical
 	$(call stage,handoff-shift-ff,$(HANDOFF_DIR)/shift-ff.hash,$(HANDOFF_VIEWS),\
 	    $(HANDOFF_DIR)/pearlite_shift_ff.lib,HANDOFF_VIEW=timing HANDOFF_MODE=shift HANDOFF_CORNER=FF $(HANDOFF_RUN))
 
-handoff: leakage-gds handoff-physical handoff-sdc handoff-liberty
-	cp $(LEAKAGE_GDS) $(HANDOFF_DIR)/pearlite.gds
+handoff: $(HANDOFF_LAYOUT)-gds handoff-physical handoff-sdc handoff-liberty
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/pearlite.gds
 	@cd $(HANDOFF_DIR) && ls -l pearlite.gds pearlite.lef pearlite.v pearlite_pg.v pearlite.spef \
 	    pearlite_func.sdc pearlite_shift.sdc pearlite_func_ss.lib pearlite_func_tt.lib pearlite_func_ff.lib \
 	    pearlite_shift_ss.lib pearlite_shift_tt.lib pearlite_shift_ff.lib
@@ -226,23 +306,29 @@ handoff: leakage-gds handoff-physical handoff-sdc handoff-liberty
 ci-flow: route
 	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending
 
-# The whole sign-off runs of the frozen design and of the leakage ECO,
-# one after the other, each beside the project's own checks on its
-# layout. Two whole runs side by side ran out of the machine's 48 GB
-# (run 012), so they never overlap. Every part runs even if one before
-# it fails. SIGNOFF_FLAGS can add --record or --release to both runs,
-# and FROZEN_SIGNOFF_FLAGS and LEAKAGE_SIGNOFF_FLAGS to one each.
-# signoff-frozen and signoff-leakage each take two to four hours.
-SIGNOFF_FLAGS         ?=
-FROZEN_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
-LEAKAGE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# make signoff runs the whole sign-off of the newest release, 1.1, beside
+# the project's own checks on its layout. Its build remakes the frozen
+# database and release 1.0 from the committed files, and their DEFs are
+# held byte for byte to those that records 014 and 015 signed off, so
+# their sign-off stands without a run of its own. Each whole run takes
+# about two hours, and two side by side ran out of the machine's 48 GB
+# (run 012), so signoff-frozen and signoff-leakage run them again on
+# their own. SIGNOFF_FLAGS can add --record or --release to every run,
+# and FROZEN_SIGNOFF_FLAGS, LEAKAGE_SIGNOFF_FLAGS and
+# PARSER_ECO_SIGNOFF_FLAGS to one each.
+SIGNOFF_FLAGS            ?=
+FROZEN_SIGNOFF_FLAGS     ?= $(SIGNOFF_FLAGS)
+LEAKAGE_SIGNOFF_FLAGS    ?= $(SIGNOFF_FLAGS)
+PARSER_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LOGS  := $(BUILD)/signoff-logs
+RELEASE_DEFS  := runs/release-defs.sha256
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-frozen || status=1; \
-	$(MAKE) --no-print-directory signoff-leakage || status=1; \
-	exit $$status
+signoff: signoff-parser-eco
+
+# The frozen and release 1.0 DEFs as they stand, against the sums of the
+# signed-off ones
+check-release-defs:
+	sha256sum -c $(RELEASE_DEFS)
 
 # The fault scan_enable_tied damages the placed netlist, so it is built
 # here although the own checks shift the final one. (CHECK_DIR is set
@@ -261,21 +347,39 @@ signoff-frozen: flow $(BUILD)/checks/pearlite_place.v
 	wait $$job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite.log; \
 	exit $$status
 
-signoff-leakage: leakage-gds handoff
+signoff-leakage: leakage-gds
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(LEAKAGE_SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_LOGS)/pearlite_leakage.log 2>&1 & job=$$!; \
 	$(MAKE) --no-print-directory check-leakage || status=1; \
-	$(MAKE) --no-print-directory check-views LAYOUT_DEF=$(LEAKAGE_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-views HANDOFF_RELEASE=1.0 LAYOUT_DEF=$(LEAKAGE_DEF) || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LEAKAGE_DIR)/leakage.odb EQUIV_DIR=$(BUILD)/equiv-leakage || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_leakage.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CHECK_DIR)/pearlite_leakage.v || status=1; \
 	wait $$job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite_leakage.log; \
 	exit $$status
 
+signoff-parser-eco: parser-eco-gds leakage-gds flow
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	signoff run $(PARSER_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(PARSER_ECO_SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/pearlite_parser_eco.log 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory check-release-defs || status=1; \
+	$(MAKE) --no-print-directory check-parser-eco || status=1; \
+	$(MAKE) --no-print-directory check-views HANDOFF_RELEASE=1.1 LAYOUT_DEF=$(PARSER_ECO_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-views VIEW_PARTS=pins HANDOFF_RELEASE=1.1 LAYOUT_DEF=$(LEAKAGE_DEF) || status=1; \
+	$(MAKE) --no-print-directory equiv-parser-eco || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_parser_eco.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-parser-eco || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CHECK_DIR)/pearlite_parser_eco.v || status=1; \
+	wait $$job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite_parser_eco.log; \
+	exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds \
-	    $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(LOG_DIR) $(LEAKAGE_DIR) $(HANDOFF_DIR)
+	    $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(LOG_DIR) $(LEAKAGE_DIR) $(PARSER_ECO_DIR) \
+	    $(BUILD)/handoff $(BUILD)/handoff-1.1
 
 # ----------------------------------------------------------------------
 # Equivalence
@@ -291,7 +395,7 @@ EQUIV_DIR     ?= $(BUILD)/equiv
 EQUIV_STAGES  := scan place cts route eco
 EQUIV_NETLIST ?=
 
-.PHONY: equiv
+.PHONY: equiv equiv-parser-eco
 
 equiv: $(if $(EQUIV_NETLIST),synth,flow)
 	@netlist="$(EQUIV_NETLIST)"; \
@@ -305,6 +409,13 @@ equiv: $(if $(EQUIV_NETLIST),synth,flow)
 	if [ -z "$$netlist" ]; then echo "equiv: no layout database to prove"; exit 1; fi; \
 	mkdir -p $(EQUIV_DIR); \
 	$(EQUIV_RUN) $(RTL_LIST) $$netlist $(SYNTH_DIR)/stages $(EQUIV_DIR) $(EQUIV_THREADS) $(EQUIV_BUDGET)
+
+# The parser counting ECO's database against the patched RTL, with the
+# patched synthesis's stages as hints
+equiv-parser-eco: parser-eco
+	@mkdir -p $(BUILD)/equiv-parser-eco
+	$(EQUIV_RUN) $(PARSER_ECO_SRC)/files.f $(PARSER_ECO_DIR)/parser_eco.odb $(PARSER_ECO_DIR)/synth/stages \
+	    $(BUILD)/equiv-parser-eco $(EQUIV_THREADS) $(EQUIV_BUDGET)
 
 # ----------------------------------------------------------------------
 # Scan shift and reset simulations
@@ -320,7 +431,7 @@ SCAN_NETLIST   ?= $(CHECK_DIR)/pearlite_place.v
 SCAN_TABLE     := $(CHECK_DIR)/scan_chains.txt
 XCHECK_NETLIST ?= $(NETLIST)
 
-.PHONY: scan-sim xcheck xcheck-netlist
+.PHONY: scan-sim xcheck xcheck-netlist xcheck-parser-eco
 
 # The kit models RVT cells only. Each Vt gets a renamed copy, without
 # the primitive tables, which only the kit's sequential cells use and
@@ -350,6 +461,10 @@ $(CHECK_DIR)/pearlite_leakage.v: $(LEAKAGE_DEF)
 	@mkdir -p $(CHECK_DIR)
 	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ $(OPENROAD) scripts/def_netlist.tcl > $(CHECK_DIR)/def_netlist.log 2>&1 \
 	    || { tail -n 20 $(CHECK_DIR)/def_netlist.log; exit 1; }
+$(CHECK_DIR)/pearlite_parser_eco.v: $(PARSER_ECO_DEF)
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ $(OPENROAD) scripts/def_netlist.tcl > $(CHECK_DIR)/def_netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/def_netlist.log; exit 1; }
 $(CHECK_DIR)/pearlite_%.v: $(FLOW_DIR)/%.def
 	@mkdir -p $(CHECK_DIR)
 	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ $(OPENROAD) scripts/def_netlist.tcl > $(CHECK_DIR)/def_netlist.log 2>&1 \
@@ -363,6 +478,10 @@ scan-sim: $(SCAN_NETLIST) $(CELL_DIR)/cells.f
 
 xcheck: $(CELL_DIR)/cells.f
 	$(SIM_RUN) $(RTL) $(SRAM_MODELS) $(CELL_DIR)/L_seq_cells.v tb/xcheck_tb.sv --top xcheck_tb
+
+# The four-state reset check on release 1.1's patched RTL
+xcheck-parser-eco: parser-eco-src $(CELL_DIR)/cells.f
+	$(SIM_RUN) $$(cat $(PARSER_ECO_SRC)/files.f) $(SRAM_MODELS) $(CELL_DIR)/L_seq_cells.v tb/xcheck_tb.sv --top xcheck_tb
 
 xcheck-netlist: $(XCHECK_NETLIST) $(CELL_DIR)/cells.f
 	$(SIM_RUN) $(SIM_NETLIST) -f $(CELL_DIR)/cells.f $(XCHECK_NETLIST) $(SRAM_MODELS) \
@@ -389,6 +508,11 @@ ci:
 	@mkdir -p $(CI_DIR); status=0; \
 	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function \
 	    > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
+	eco_job=""; \
+	if $(MAKE) --no-print-directory parser-eco-src; then \
+	    signoff run $(PARSER_ECO_CONFIG) -j 2 --only lock,design,bench --out $(CI_DIR)/parser_eco \
+	        > $(CI_DIR)/parser_eco.log 2>&1 & eco_job=$$!; \
+	else status=1; fi; \
 	$(MAKE) --no-print-directory place check || status=1; \
 	early_job=""; \
 	if [ -f $(PLACED_DEF) ]; then \
@@ -399,6 +523,8 @@ ci:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	wait $$function_job || status=1; \
 	tail -n 12 $(CI_DIR)/function.log; \
+	if [ -n "$$eco_job" ]; then wait $$eco_job || status=1; tail -n 6 $(CI_DIR)/parser_eco.log; \
+	else echo "release 1.1 bench: no patched sources"; status=1; fi; \
 	if [ -n "$$early_job" ]; then wait $$early_job || status=1; tail -n 12 $(CI_DIR)/early.log; \
 	else echo "early sign-off: no placed design"; status=1; fi; \
 	exit $$status

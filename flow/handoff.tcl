@@ -30,8 +30,8 @@ if {[llength $timing_corners] != 1 || $timing_corners ni {SS TT FF}} {
 source flow/setup.tcl
 file mkdir $out_dir
 
-# The final layout is the routed database after the leakage ECO
-load_stage leakage
+# The final layout is the routed database of the release's last ECO
+load_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "leakage"}]
 set ::clock_tree_built 1
 
 # RVT views, as the leakage stage reads them; the database holds the

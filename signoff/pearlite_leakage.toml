@@ -151,14 +151,14 @@ needs   = ["build/leakage/final.def"]
 [[fault]]
 name    = "lef_pin_moved"
 build   = "tclsh tests/faults/lef_pin_moved.tcl"
-command = "make check-views VIEW_PARTS=pins LAYOUT_DEF=build/leakage/final.def"
+command = "make check-views VIEW_PARTS=pins HANDOFF_RELEASE=1.0 LAYOUT_DEF=build/leakage/final.def"
 says    = "FAIL check_views: pins"
 needs   = ["build/handoff/pearlite.lef", "build/leakage/final.def"]
 
 [[fault]]
 name    = "model_arc_scaled"
 build   = "tclsh tests/faults/model_arc_scaled.tcl"
-command = "make check-views VIEW_PARTS=timing VIEW_CORNERS_FUNC=SS VIEW_CORNERS_SHIFT= LAYOUT_DEF=build/leakage/final.def"
+command = "make check-views VIEW_PARTS=timing VIEW_CORNERS_FUNC=SS VIEW_CORNERS_SHIFT= HANDOFF_RELEASE=1.0 LAYOUT_DEF=build/leakage/final.def"
 says    = "FAIL check_views: func SS ring_w_tx_tvalid"
 needs   = ["build/handoff/pearlite_func_ss.lib", "build/handoff/pearlite.v",
            "build/handoff/pearlite.spef", "build/handoff/pearlite_func.sdc",

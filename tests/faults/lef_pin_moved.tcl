@@ -8,7 +8,7 @@
 # file and renamed over the old one, because the build folder of a copy
 # may share its files with the original by hard links.
 
-set lef_file build/handoff/pearlite.lef
+set lef_file [expr {$argc ? [lindex $argv 0] : "build/handoff/pearlite.lef"}]
 set input  [open $lef_file r]
 set output [open $lef_file.fault w]
 

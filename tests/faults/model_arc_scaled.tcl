@@ -8,7 +8,7 @@
 # because the build folder of a copy may share its files with the
 # original by hard links.
 
-set model_file build/handoff/pearlite_func_ss.lib
+set model_file [expr {$argc ? [lindex $argv 0] : "build/handoff/pearlite_func_ss.lib"}]
 set input  [open $model_file r]
 set output [open $model_file.fault w]
 fconfigure $input  -buffersize 1048576

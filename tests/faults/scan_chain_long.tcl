@@ -8,7 +8,7 @@
 # renamed over the old one, because the build folder of a copy may
 # share its files with the original by hard links.
 
-set def_file build/flow/final.def
+set def_file [expr {[info exists ::env(FAULT_DEF)] ? $::env(FAULT_DEF) : "build/flow/final.def"}]
 
 source flow/settings.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -8,7 +8,7 @@
 # because the build folder of a copy may share its files with the
 # original by hard links.
 
-set netlist build/checks/pearlite_place.v
+set netlist [expr {$argc ? [lindex $argv 0] : "build/checks/pearlite_place.v"}]
 set input  [open $netlist r]
 set output [open $netlist.fault w]
 fconfigure $input  -buffersize 1048576 -translation binary
