@@ -229,6 +229,10 @@ foreach line $edits {
             dict set is_added $inst 1
         }
         flop {
+            # Brackets in a register's name are escaped, as in every other
+            # register name of the database, so that the DEF and the SPEF
+            # name it alike.
+            set name [string map {[ \\[ ] \\]} $name]
             set inst [odb::dbInst_create $block [$db findMaster $eco_flop_master] $name]
             foreach entry $pins {
                 place_connect $inst [lindex $entry 0] [lrange $entry 1 end]
