@@ -469,16 +469,22 @@ foreach flop $added_flops {
     set candidates [lsort -real -index 1 $candidates]
 
     # The flip-flop goes ahead of the nearest flip-flop on the free-running
-    # clock whose chain is shortest, and takes its scan input.
+    # clock whose chain is shortest, and takes its scan input. A scan input
+    # driven by a repeater of its own is taken first, so that the new scan
+    # input loads no functional net.
     set chosen ""
     foreach candidate [lrange $candidates 0 $chain_candidates-1] {
         set neighbour [lindex $candidate 0]
         set clock [[$neighbour findITerm CLK] getNet]
-        if {![clock_is_free $clock] || [[$neighbour findITerm SI] getNet] eq "NULL"} continue
-        if {$chosen ne "" && [lindex $chosen 1] <= $chain_shortest} break
+        set scan_net [[$neighbour findITerm SI] getNet]
+        if {![clock_is_free $clock] || $scan_net eq "NULL"} continue
+        set driver [$scan_net getFirstOutput]
+        set own [expr {$driver ne "NULL" && [is_repeater [$driver getInst]] && [llength [$scan_net getITerms]] == 2}]
+        if {$chosen ne "" && [lindex $chosen 1] <= $chain_shortest && [lindex $chosen 3]} break
         set length [chain_length $neighbour]
-        if {$chosen eq "" || $length < [lindex $chosen 1]} {
-            set chosen [list $neighbour $length $clock]
+        if {$chosen eq "" || ($own && ![lindex $chosen 3]) ||
+            ($own == [lindex $chosen 3] && $length < [lindex $chosen 1])} {
+            set chosen [list $neighbour $length $clock $own]
         }
     }
     if {$chosen eq ""} {
