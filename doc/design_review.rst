@@ -155,3 +155,156 @@ the 312 x 156 µm core at 60% utilization, one-port buffer slots at one record
 per cycle, twelve lanes (270 Gb/s at W = 8) against the ring's 216 Gb/s, the
 218 ps buffer read, the input path arithmetic, the exponent rule, the pin
 counts per edge and the cell count against the sign-off capacity.
+
+Review of the parser counting ECO
+---------------------------------
+
+The functional ECO of release 1.1 was reviewed once by reading, from the
+requirements, the plan and the specification's parser, counter and
+clock-gating sections. Its findings E1 to E5 are given in the following
+table, with the failing case as the review gave it, what the release 1.0 RTL
+does, the rule now in the specification, and the bench case or check that
+covers it. E1, E2 and E4 are serious. The directed cases were run on the
+release 1.0 RTL and on the patched RTL (record 016), and the status column
+gives both.
+
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| ID   | Severity | Failing case                       | Fix, or reason for none        | Covered by           | Status       |
++======+==========+====================================+================================+======================+==============+
+| E1   | High     | The worked example of              | The end entry takes the first  | Bench run links: the | Fails on     |
+|      |          | specification section 3 with 12    | free entry, and a beat that    | 12-PRB example, a    | release 1.0  |
+|      |          | PRBs at W = 8, followed at once by | meets it is written only if a  | beat written behind  | RTL, links   |
+|      |          | a multi-beat packet P. Cycle 10    | second entry is free. A lost   | the end entry, and   | PASS on      |
+|      |          | starts with one free entry, which  | first beat counts once in      | two discards in one  | release 1.1  |
+|      |          | the end entry and P's first beat   | DISCARD_SECTIONS through its   | cycle.               |              |
+|      |          | both need. If the beat took it,    | own counter input.             |                      |              |
+|      |          | PRBs 10 and 11 would be built from | Specification, section 3, and  |                      |              |
+|      |          | beat 8 and P's header. Release 1.0 | Interface, section 5.4.        |                      |              |
+|      |          | gives the end entry the entry, so  |                                |                      |              |
+|      |          | no section is corrupted, but it    |                                |                      |              |
+|      |          | loses every beat that meets a      |                                |                      |              |
+|      |          | waiting end entry, even with two   |                                |                      |              |
+|      |          | entries free, and counts P         |                                |                      |              |
+|      |          | nowhere.                           |                                |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| E2   | High     | The example with 13 PRBs: beat 9   | The rule is settled from the   | Bench run links: the | The 13-PRB   |
+|      |          | is lost, and beat 10, the tlast,   | RTL: after a lost beat that is | 13-PRB example and   | case passes  |
+|      |          | arrives while the end entry waits. | not a tlast, the parser        | the short-packet run | on both      |
+|      |          | The finding expected beat 10 to be | discards from the next cycle   | at 5 beats in 8.     | RTLs. The    |
+|      |          | lost and the parser to discard the | up to and including the next   |                      | short-packet |
+|      |          | next packet up to its tlast.       | tlast, and a lost tlast ends   |                      | run fails on |
+|      |          | Release 1.0 resynchronizes from    | its packet. Specification,     |                      | release 1.0  |
+|      |          | the cycle after beat 9 and ends    | section 3.                     |                      | RTL, links   |
+|      |          | the discard at any tlast on its    |                                |                      | PASS on      |
+|      |          | input, so beat 10 ends it and the  |                                |                      | release 1.1  |
+|      |          | next packet is received. The       |                                |                      |              |
+|      |          | finding's cycle accounting does    |                                |                      |              |
+|      |          | not hold for this RTL. One-beat    |                                |                      |              |
+|      |          | packets lost to a full buffer in   |                                |                      |              |
+|      |          | the short-packet run are counted   |                                |                      |              |
+|      |          | nowhere in release 1.0.            |                                |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| E3   | Medium   | New cells from a fresh synthesis   | The ECO places the fillers     | Vt mix check on the  | vt_mix PASS, |
+|      |          | are LVT and land in rows whose     | again by the leakage ECO's     | ECO's layout.        | RVT 34.8%    |
+|      |          | fillers the leakage ECO made RVT,  | rule, and the Vt mix and       |                      | and SLVT     |
+|      |          | and the gates that the ECO removes | implant width checks run on    |                      | 2.1% of      |
+|      |          | take RVT cells with them.          | its layout.                    |                      | cells, no    |
+|      |          |                                    |                                |                      | implant run  |
+|      |          |                                    |                                |                      | under 108 nm |
+|      |          |                                    |                                |                      | (records 016 |
+|      |          |                                    |                                |                      | and 017)     |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| E4   | Medium   | The new end-entry rule changes     | The change set is the fan-in   | Equivalence of the   | Equivalence  |
+|      |          | when a parser entry loads, which   | cones of changed data pins and | ECO netlist with the | proven, scan |
+|      |          | is the enable of its clock gate.   | of changed clock-gate enables. | patched netlist and  | shift and    |
+|      |          | Copying only the changed data      | The gates stay and only their  | RTL, scan shift      | clock tree   |
+|      |          | cones would copy nothing there,    | enables are reconnected. The   | through 16 chains,   | PASS         |
+|      |          | and a counter behind a clock gate  | added flip-flops join existing | clock tree check.    | (records 016 |
+|      |          | would miss a cycle whose only      | leaf nets of the core clock    |                      | and 017)     |
+|      |          | event is the new one.              | and core scan chains. The      |                      |              |
+|      |          |                                    | counters have no clock gate.   |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| E5   | Low      | A core reset ends between two      | The counted event is a lost    | Bench runs           | Pass on both |
+|      |          | packets, and the parser discards   | beat while no packet is open   | core_reset and       | RTLs,        |
+|      |          | the next packet while it           | and the parser is not          | links: a core reset  | core_reset   |
+|      |          | resynchronizes. A closing beat or  | discarding, unless it is a     | alone between        | and links    |
+|      |          | a one-beat packet under 16 bytes   | tlast beat under 16 bytes.     | packets and a link   | PASS on      |
+|      |          | lost at a full buffer starts no    | Discards while resynchronizing | flap behind an       | release 1.1  |
+|      |          | section either.                    | stay uncounted.                | overflow, with their |              |
+|      |          |                                    |                                | counts.              |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+
+The changed sections of the specification and the interface were then read
+by one reviewer who had only the requirements and those sections. The
+findings F1 to F10 of that reading are given in the following table.
+
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| ID   | Severity | Failing case                       | Fix, or reason for none        | Covered by           | Status       |
++======+==========+====================================+================================+======================+==============+
+| F1   | High     | A packet was defined as open until | The specification now says     | Bench run links: the | links PASS   |
+|      |          | its tlast is written, so a cut     | that a packet is open until    | 12-PRB example and   |              |
+|      |          | packet whose tlast is then         | its tlast is written or lost   | the short-packet     |              |
+|      |          | discarded or lost stays open and   | or it is cut. The RTL clears   | run.                 |              |
+|      |          | could be cut a second time, with a | the open state at every cut.   |                      |              |
+|      |          | second end entry and a second      |                                |                      |              |
+|      |          | count.                             |                                |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| F2   | Medium   | The rule mixed rx pin cycles and   | All cycles of the rule are     | Bench run links: the | links PASS   |
+|      |          | parser cycles, so "from the next   | parser cycles, and a discard   | 13-PRB example.      |              |
+|      |          | cycle" could start the discard a   | starts in the cycle after the  |                      |              |
+|      |          | cycle early and lose beat 10 of    | loss. Specification, section   |                      |              |
+|      |          | the 13-PRB example.                | 3.                             |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| F3   | Medium   | The step table has no row for the  | Not a fault: the end entry is  | Bench run links: end | links PASS   |
+|      |          | end entry, so it is not clear      | a tlast beat with no bytes,    | markers of the 12-   |              |
+|      |          | which step frees it.               | and the specification now says | and 13-PRB examples. |              |
+|      |          |                                    | so, so the tlast rows of the   |                      |              |
+|      |          |                                    | table apply.                   |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| F4   | Medium   | After a core reset it is not       | Stated as intended behaviour   | Bench run            | core_reset   |
+|      |          | stated which first beat ends       | in specification section 3:    | core_reset: a core   | PASS         |
+|      |          | resynchronization, and the         | the first packet after a core  | reset alone between  |              |
+|      |          | upstream hop sends no closing beat | reset, unless a closing beat   | packets.             |              |
+|      |          | after this block's reset, so the   | comes first, is discarded and  |                      |              |
+|      |          | first whole packet is discarded    | not counted.                   |                      |              |
+|      |          | uncounted.                         |                                |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| F5   | Low      | The sentence that a tlast up to    | Rewritten: a tlast that        | Text only.           | Done         |
+|      |          | the end entry's cycle ends the     | arrives while the end entry    |                      |              |
+|      |          | packet implied a bound that does   | waits ends the discard, and    |                      |              |
+|      |          | not exist, and "as usual" ignored  | the next first beat follows    |                      |              |
+|      |          | a waiting end entry.               | the rule for a waiting end     |                      |              |
+|      |          |                                    | entry.                         |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| F6   | Low      | The step table row for a packet    | The row now names the first    | Text only.           | Done         |
+|      |          | without a section also matched the | beat of the packet.            |                      |              |
+|      |          | tlast beat of a normal packet.     |                                |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| F7   | Low      | Sections 4.4 and 5.4 did not carry | Section 4.4 now defers to the  | Text only.           | Done         |
+|      |          | the exceptions of section 3.       | rule of section 3, and the     |                      |              |
+|      |          |                                    | SHORT_SECTIONS row names a     |                      |              |
+|      |          |                                    | section not yet complete.      |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| F8   | Low      | The worked example left out that   | Both conditions are stated.    | Bench run links:     | links PASS   |
+|      |          | it needs at least 11 PRBs and that | The short-packet run within 5  | short-packet run.    |              |
+|      |          | a first beat in cycle 11 is taken  | beats in 8 is the bench case   |                      |              |
+|      |          | only after a one-beat packet.      | for lawful traffic.            |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| F9   | Low      | A packet whose first beat is not a | Not a fault: every beat but a  | None needed.         | Not a fault  |
+|      |          | tlast and holds under 16 bytes is  | tlast is full (specification,  |                      |              |
+|      |          | not covered.                       | section 4.1), so such a beat   |                      |              |
+|      |          |                                    | cannot occur.                  |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| F10  | Low      | The cycle in which each parser     | Not changed: the counters are  | Bench run ctl_reset. | ctl_reset    |
+|      |          | event reaches its counter is not   | read after traffic stops, and  |                      | PASS         |
+|      |          | given, so counts after a ctl_rst_n | an event in flight during a    |                      |              |
+|      |          | in mid-traffic cannot be predicted | clear may or may not count.    |                      |              |
+|      |          | exactly.                           | The bench clears only between  |                      |              |
+|      |          |                                    | cases.                         |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+
+That reading also found sound the worked example's cycle arithmetic, that
+packets of 1 to 39 PRBs at W = 8 to 16 within 5 beats in 8 never occupy more
+than 3 entries, that a cut always leaves room for its end entry, that every
+beat that arrives while an end entry waits has one outcome, and that each
+packet counts once.
