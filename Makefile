@@ -157,7 +157,8 @@ ECO_LIBERTY        := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME
                       $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
                       $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: parser-eco-src parser-eco-synth parser-eco-changes parser-eco parser-eco-gds check-parser-eco
+.PHONY: parser-eco-src parser-eco-synth parser-eco-changes parser-eco parser-eco-gds check-parser-eco \
+        picture-parser-eco
 
 parser-eco-src parser-eco-synth parser-eco-changes parser-eco parser-eco-gds: private LOG_DIR := $(PARSER_ECO_DIR)/logs
 
@@ -234,6 +235,10 @@ check-parser-eco: parser-eco-gds
 
 picture-final: gds
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(ROUTED_PICTURE) LAYOUT_VIEW=routed QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+picture-parser-eco: parser-eco-gds
+	LAYOUT_DEF=$(PARSER_ECO_DEF) LAYOUT_IMAGE=$(PARSER_ECO_DIR)/pearlite_route.png LAYOUT_VIEW=routed \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -367,8 +372,10 @@ signoff-parser-eco: parser-eco-gds leakage-gds flow
 	    > $(SIGNOFF_LOGS)/pearlite_parser_eco.log 2>&1 & job=$$!; \
 	$(MAKE) --no-print-directory check-release-defs || status=1; \
 	$(MAKE) --no-print-directory check-parser-eco || status=1; \
+	$(MAKE) --no-print-directory picture-parser-eco || status=1; \
 	$(MAKE) --no-print-directory check-views HANDOFF_RELEASE=1.1 LAYOUT_DEF=$(PARSER_ECO_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-views VIEW_PARTS=pins HANDOFF_RELEASE=1.1 LAYOUT_DEF=$(LEAKAGE_DEF) || status=1; \
+	$(MAKE) --no-print-directory compare-models || status=1; \
 	$(MAKE) --no-print-directory equiv-parser-eco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_parser_eco.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-parser-eco || status=1; \
@@ -583,7 +590,14 @@ VIEW_CORNERS_SHIFT ?= SS FF
 VIEW_RUN           := HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) \
                       $(OPENROAD) scripts/check_views.tcl
 
-.PHONY: check-views
+.PHONY: check-views compare-models
+
+# Every arc of release 1.1's models against release 1.0's, read at the view
+# check's 20 ps and 2.88 fF
+compare-models:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
+	python3 scripts/compare_models.py $(BUILD)/handoff $(BUILD)/handoff-1.1
 
 check-views:
 	@status=0; \
