@@ -12,7 +12,11 @@ set change_list        $::env(ECO_CHANGES)
 # Scan twin of the added flip-flops and the ideal chain length's margin
 set eco_flop_master    SDFHx1_ASAP7_75t_L
 set chain_margin       0.02
-set chain_candidates   400
+set chain_windows      {40 400}
+
+# Port registers farther than this from the mean clk arrival (ps) keep
+# their clock leaf to themselves
+set port_spread_guard  25
 
 # Rounds that move each new cell to the mean of its pins, over nets of
 # up to this many pins
@@ -455,6 +459,35 @@ foreach inst [$block getInsts] {
 set chain_shortest [expr {$core_flops / ($scan_chains - $scan_control_chains)}]
 set chain_limit [expr {(1.0 + $chain_margin) * ($core_flops + [llength $added_flops]) / ($scan_chains - $scan_control_chains)}]
 
+# Registers on port paths are held within 30 ps of the mean clock arrival,
+# some of them only just, so no added flip-flop joins a leaf net that
+# clocks one more than port_spread_guard from the mean. They are found as
+# the clock tree check finds them.
+set clock_arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    dict set clock_arrivals [get_full_name [$pin instance]] [get_property $pin arrival_max_rise]
+}
+set clock_mean [expr {[tcl::mathop::+ {*}[dict values $clock_arrivals]] / [dict size $clock_arrivals]}]
+
+set port_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk ctl_clk scan_en}} {
+        lappend port_inputs $port
+    }
+}
+set port_leaves {}
+foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] \
+                 [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+    set name [get_full_name [$pin instance]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || ![dict exists $clock_arrivals $name]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && abs([dict get $clock_arrivals $name] - $clock_mean) > $port_spread_guard} {
+        dict set port_leaves $clock 1
+    }
+}
+puts [format "parser_eco: mean clk arrival %.1f ps, %d leaf nets clock port registers near the limit" $clock_mean [dict size $port_leaves]]
+
 set stitched {}
 foreach flop $added_flops {
     lassign [$flop getLocation] x y
@@ -468,36 +501,39 @@ foreach flop $added_flops {
     }
     set candidates [lsort -real -index 1 $candidates]
 
-    # The flip-flop goes ahead of the nearest flip-flop on the free-running
-    # clock whose chain is shortest, and takes its scan input. A scan input
-    # driven by a repeater of its own is taken first, so that the new scan
-    # input loads no functional net.
+    # The flip-flop goes ahead of a near flip-flop on the free-running clock
+    # whose chain is shortest, and takes its scan input. A scan input driven
+    # by a repeater of its own is taken first, so that the new scan input
+    # loads no functional net. The nearest 40 are searched first.
     set chosen ""
-    foreach candidate [lrange $candidates 0 $chain_candidates-1] {
-        set neighbour [lindex $candidate 0]
-        set clock [[$neighbour findITerm CLK] getNet]
-        set scan_net [[$neighbour findITerm SI] getNet]
-        if {![clock_is_free $clock] || $scan_net eq "NULL"} continue
-        set driver [$scan_net getFirstOutput]
-        set own [expr {$driver ne "NULL" && [is_repeater [$driver getInst]] && [llength [$scan_net getITerms]] == 2}]
-        if {$chosen ne "" && [lindex $chosen 1] <= $chain_shortest && [lindex $chosen 3]} break
-        set length [chain_length $neighbour]
-        if {$chosen eq "" || ($own && ![lindex $chosen 3]) ||
-            ($own == [lindex $chosen 3] && $length < [lindex $chosen 1])} {
-            set chosen [list $neighbour $length $clock $own]
+    foreach window $chain_windows {
+        if {$chosen ne ""} break
+        foreach candidate [lrange $candidates 0 $window-1] {
+            set neighbour [lindex $candidate 0]
+            set clock [[$neighbour findITerm CLK] getNet]
+            set scan_net [[$neighbour findITerm SI] getNet]
+            if {![clock_is_free $clock] || $scan_net eq "NULL" || [dict exists $port_leaves $clock]} continue
+            set driver [$scan_net getFirstOutput]
+            set own [expr {$driver ne "NULL" && [is_repeater [$driver getInst]] && [llength [$scan_net getITerms]] == 2}]
+            if {$chosen ne "" && [lindex $chosen 1] <= $chain_shortest && [lindex $chosen 3]} break
+            set length [chain_length $neighbour]
+            if {$chosen eq "" || ($own && ![lindex $chosen 3]) ||
+                ($own == [lindex $chosen 3] && $length < [lindex $chosen 1])} {
+                set chosen [list $neighbour $length $clock $own]
+            }
         }
     }
     if {$chosen eq ""} {
-        error "parser_eco: no free-running chain flip-flop within $chain_candidates flip-flops of [$flop getName] at $x $y"
+        error "parser_eco: no free-running chain flip-flop within [lindex $chain_windows end] flip-flops of [$flop getName] at $x $y"
     }
     lassign $chosen neighbour length clock
     set scan_input [$neighbour findITerm SI]
     set scan_net [$scan_input getNet]
     [$flop findITerm CLK] connect $clock
     [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+    [$flop findITerm SI] connect $scan_net
     $scan_input disconnect
     $scan_input connect [[$flop findITerm QN] getNet]
-    [$flop findITerm SI] connect $scan_net
     if {$length + 1 > $chain_limit} {
         error [format "parser_eco: chain of %d flip-flops over the limit of %.0f" [expr {$length + 1}] $chain_limit]
     }

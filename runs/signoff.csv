@@ -27,3 +27,17 @@ pearlite_leakage,setup_slack_ns,0.036191
 pearlite_leakage,synth_cells,111017
 pearlite_leakage,timed_endpoints,140746
 pearlite_leakage,wire_length_um,1.44303e+06
+pearlite_parser_eco,bench_latency_cycles,18
+pearlite_parser_eco,bench_ring_gbps,215.1
+pearlite_parser_eco,cell_area_um2,22643.7
+pearlite_parser_eco,core_area_um2,60290.2
+pearlite_parser_eco,die_area_um2,62559.1
+pearlite_parser_eco,excepted_endpoints,0
+pearlite_parser_eco,exceptions,2
+pearlite_parser_eco,hold_slack_ns,0.014668
+pearlite_parser_eco,period_ns,0.741
+pearlite_parser_eco,power_mw,146.734
+pearlite_parser_eco,setup_slack_ns,0.012463
+pearlite_parser_eco,synth_cells,111012
+pearlite_parser_eco,timed_endpoints,140762
+pearlite_parser_eco,wire_length_um,1.44695e+06
