@@ -147,18 +147,29 @@ def main():
         only_new = sorted(set(new_arcs) - set(old_arcs))
         worst = (0.0, None)
         changed = 0
+        over = 0
+        classes = {}
         for key in set(old_arcs) & set(new_arcs):
             difference = abs(new_arcs[key] - old_arcs[key])
             if difference > 0:
                 changed += 1
+            if difference > 2.0:
+                over += 1
             if difference > worst[0]:
                 worst = (difference, key)
+            kind = 'output delay' if key[4].startswith('cell') else \
+                   'input constraint' if key[4].endswith('constraint') else 'transition'
+            if difference > classes.get(kind, (0.0, None))[0]:
+                classes[kind] = (difference, key, new_arcs[key] - old_arcs[key])
         line = (f'{name}: {len(new_arcs)} tables, {len(only_old)} only in the old, '
                 f'{len(only_new)} only in the new, {changed} changed')
         if worst[1]:
             pin, related, timing_type, condition, table, order = worst[1]
             line += f', largest change {worst[0]:.2f} ps in {table} of {pin} from {related} ({timing_type})'
         print(line)
+        print(f'  {over} arcs changed by more than 2 ps')
+        for kind, (difference, key, signed) in sorted(classes.items()):
+            print(f'  largest {kind} change {signed:+.2f} ps: {key[4]} of {key[0]} from {key[1]} ({key[2]})')
     return status
 
 
