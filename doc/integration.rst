@@ -10,11 +10,12 @@ clocks, budgets and floorplan in sections 12 to 16 of the specification.
 1 Views
 -------------
 
-``make handoff`` writes the views of the leakage ECO's layout to
-``build/handoff``. That layout is the frozen routed database after the
-timing ECO, copied to ``build/leakage`` and given the leakage-recovery
-swaps, which change cell flavours only. The views are given
-in the following table.
+``make handoff`` writes the views of release 1.1 to ``build/handoff-1.1``.
+Release 1.1 is the parser counting ECO on a copy of the release 1.0
+database, which is the frozen routed database after the timing ECO with the
+leakage-recovery swaps. ``make handoff HANDOFF_RELEASE=1.0`` writes the
+views of release 1.0 to ``build/handoff``. The views are given in the
+following table.
 
 =========================  =====================================================
 File                       Contents
@@ -57,7 +58,8 @@ The arcs count from the clock ports, so they carry the block's clock insertion
 delay. For example, the clock-to-output delay of ``ring_w_tx_tvalid`` into
 the smallest load, with a clock transition of 20 ps, is 485 ps at SS, 355 ps
 at TT and 281 ps at FF (models of the leakage ECO's layout, release 1.0 at
-commit f1ef1e6, run 014).
+commit f1ef1e6, run 014). The release 1.1 models give the same arcs of that
+port within 0.02 ps (run 017).
 
 The SRAMs have a typical-only timing view, which the block's constraints
 derate by 10% at every corner. Every arc that passes through an SRAM is
@@ -81,8 +83,8 @@ serve to time the block alone, not the top.
 1.4 Checks of the views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` compares the views in ``build/handoff`` with the final
-DEF and with flat timing of the hand-off netlist and SPEF. It rebuilds
+``make check-views`` compares the views of a release with its final DEF
+and with flat timing of the hand-off netlist and SPEF. It rebuilds
 nothing, and ``HANDOFF_DIR``, ``LAYOUT_DEF`` and ``LAYOUT_SPEF`` can name
 other files. The abstract must have the die size of the DEF and exactly the
 DEF's pins, each with the same direction, use, layer, shapes and die edge.
@@ -109,17 +111,16 @@ that both sides have.
 =======  ======  ========  ========  ========  ========  ====================
 Mode     Corner  Ring      Local     Control   Clocks    Result
 =======  ======  ========  ========  ========  ========  ====================
-func     SS      -0.90 ps  -0.94 ps  -1.33 ps  -0.67 ps  pass
-func     TT      +0.52 ps  -0.66 ps  -0.79 ps  -0.62 ps  pass
-func     FF      -0.42 ps  -0.44 ps  -0.52 ps  +0.03 ps  pass
-shift    SS      -0.90 ps  -0.94 ps  -1.33 ps  -2.21 ps  pass
-shift    FF      -0.42 ps  -0.44 ps  -0.52 ps  -1.27 ps  pass
+func     SS      -0.89 ps  -0.94 ps  -1.33 ps  -0.68 ps  pass
+func     TT      +0.53 ps  -0.66 ps  -0.79 ps  -0.62 ps  pass
+func     FF      -0.42 ps  -0.45 ps  -0.52 ps  -0.04 ps  pass
+shift    SS      -0.89 ps  -0.94 ps  -1.33 ps  -2.21 ps  pass
+shift    FF      -0.42 ps  -0.45 ps  -0.52 ps  -1.27 ps  pass
 =======  ======  ========  ========  ========  ========  ====================
 
-These are the figures of run 014 (release 1.0, commit f1ef1e6), on the
-views of the leakage ECO's layout; run 012 at commit 442e986 gave the same
-views and figures. At four threads the pins took 4.8 s and each mode and
-corner 130 to 152 s.
+These are the figures of run 017 (release 1.1, commit 934d92b), on the
+views of the parser counting ECO's layout. Run 014 gave the same figures
+within 0.01 ps on the views of release 1.0, at commit f1ef1e6.
 
 In the ``shift`` mode the check holds scan enable at the scan flip-flops'
 ``SE`` pins alone and not at the port. The open timer drops the rising
@@ -137,6 +138,49 @@ Note that the models' setup and hold constraints carry the block's derates,
 and their delays do not. The flat delays agree with the models only with the
 derates removed. A top must therefore apply its own derate to the model's
 delays, and must not derate its checks.
+
+1.5 Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the parser's input-overflow rule and the section
+counters (specification, section 3, and interface, section 5.4). A packet
+whose first beat a parser loses now counts once in ``DISCARD_SECTIONS``, and
+a beat that meets a waiting end entry is written if a second entry is free.
+Software that reads the counters sees the new counts only above 5 beats in
+8 or in runs of short packets.
+
+No port, pin or register changes. The view check of the release 1.1 abstract
+against the release 1.0 DEF found every pin with the same name, direction,
+use, layer, shapes and edge (2,985 pins, 0 mismatches, run 017), so the
+chip's floorplan does not
+change. The outline, the clock ports and the supply pins are those of
+release 1.0.
+
+The ECO rebuilt about 490 cells in the parsers and the counters, so some
+arcs of the models change. ``make compare-models`` read every arc of both
+releases' models at 20 ps on inputs and 2.88 fF on outputs, and the largest
+changes are given in the following table.
+
+=======================  ==============  =====================================
+Model                    Largest change  Arc
+=======================  ==============  =====================================
+``func`` and ``shift``   +39.1 ps        setup of ``ctl_rst_n`` to ``clk``
+at SS
+``func`` and ``shift``   +28.0 ps        setup of ``ctl_rst_n`` to ``clk``
+at TT
+``func`` and ``shift``   +16.6 ps        setup of ``ctl_rst_n`` to ``clk``
+at FF
+=======================  ==============  =====================================
+
+About 7,100 to 8,000 of each model's 17,172 arcs changed, and 65 at SS, 32
+at TT and 29 at FF by more than 2 ps. The largest change is the setup of
+``ctl_rst_n``, and the next that of ``rst_n`` (+25.1 ps at SS): the counters'
+clear, which both resets drive, now also feeds the rebuilt adders of the two
+DISCARD_SECTIONS counters, so a top must deliver the resets that much earlier
+than release 1.0 needed. The block's own input budget for them still holds
+(sign-off, run 017). The largest change of an output's delay is +7.0 ps at
+SS (``drop_wb_data[38]``), and of another input's setup -11.2 ps
+(``ins_eb_data[376]``), through rerouted neighbours.
 
 ---------------
 2 Physical

@@ -45,6 +45,13 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
                  (SIGNOFF PASS)   (SS)                                       stock       35.0% RVT
 015    f1ef1e6   frozen release   +36.0 ps     0      +14.1 ps FF  0         0 beyond    41,164 µm², 68%
                  (SIGNOFF PASS)   (SS)                                       stock
+016    01eeb7b   parser ECO,      +12.5 ps     0      +14.7 ps FF  0         0 beyond    22,644 µm² cells,
+                 record run       (SS)                                       stock       493 added, 410
+                 (FAIL: names)                                                           removed
+016    934d92b   parser ECO       +7.3 ps      0      +13.5 ps     0         0 router    493 added, 410
+                 stage, trial 6                                                          removed
+017    7379c8b   release 1.1      +9.0 ps      0      +12.2 ps FF  0         0 beyond    493 added, 410
+                 (SIGNOFF PASS)   (SS)                                       stock       removed, 34.8% RVT
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal
