@@ -294,11 +294,11 @@ needs   = ["build/handoff-1.1/pearlite_func_ss.lib", "build/handoff-1.1/pearlite
            "build/handoff-1.1/pearlite.spef", "build/handoff-1.1/pearlite_func.sdc",
            "build/handoff-1.1/pearlite.lef", "build/parser_eco/final.def"]
 
-# The frozen and release 1.0 DEFs are held to the sums of the signed-off
-# ones. One line of the release 1.0 DEF is changed in the copy.
+# The frozen, release 1.0 and release 1.1 DEFs are held to the sums of
+# the signed-off ones. One line of the release 1.0 DEF is changed in the copy.
 [[fault]]
 name    = "release_def_changed"
 build   = "sed -i 's/^DESIGN pearlite ;$/DESIGN pearlite  ;/' build/leakage/final.def"
 command = "make check-release-defs"
 says    = "build/leakage/final.def: FAILED"
-needs   = ["build/flow/final.def", "build/leakage/final.def"]
+needs   = ["build/flow/final.def", "build/leakage/final.def", "build/parser_eco/final.def"]
