@@ -190,6 +190,36 @@ parser-eco-gds: parser-eco
 	    $(PARSER_ECO_GDS),$(KLAYOUT_PYTHON) flow/gds.py $(PARSER_ECO_DEF) $(PARSER_ECO_GDS))
 
 # ----------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------
+
+# Release 1.2 gives back the margin that release 1.1 spent, on a copy of
+# its database, and changes no function. Release 1.0's port wires are
+# restored, and the ECO starts from release 1.1's own extraction.
+TIMING_ECO_DIR := $(BUILD)/timing_eco
+TIMING_ECO_DEF := $(TIMING_ECO_DIR)/final.def
+TIMING_ECO_GDS := $(TIMING_ECO_DIR)/pearlite.gds
+
+.PHONY: timing-eco timing-eco-gds check-timing-eco picture-timing-eco
+
+timing-eco timing-eco-gds: private LOG_DIR := $(TIMING_ECO_DIR)/logs
+
+TIMING_ECO_RUN := FLOW_BUILD=$(TIMING_ECO_DIR) NETLIST=$(PARSER_ECO_NETLIST) \
+                  START_SPEF=$(PARSER_ECO_DIR)/parser_eco.spef REFERENCE_DEF=$(LEAKAGE_DEF) \
+                  REFERENCE_WIRES=$(TIMING_ECO_DIR)/reference_wires.txt
+
+timing-eco: parser-eco leakage
+	$(call stage,timing-eco,$(TIMING_ECO_DIR)/timing_eco.hash,$(PARSER_ECO_DIR)/parser_eco.hash $(LEAKAGE_DIR)/leakage.hash flow/timing_eco.tcl $(FLOW_COMMON),\
+	    $(TIMING_ECO_DIR)/timing_eco.odb,cp $(PARSER_ECO_DIR)/parser_eco.odb $(TIMING_ECO_DIR)/start.odb && \
+	    $(TIMING_ECO_RUN) TIMING_ECO_STEP=reference REFERENCE_DB=$(LEAKAGE_DIR)/leakage.odb \
+	    $(ROUTER_RUN) flow/timing_eco.tcl && \
+	    $(TIMING_ECO_RUN) $(ROUTER_RUN) flow/timing_eco.tcl)
+
+timing-eco-gds: timing-eco
+	$(call stage,timing-eco-gds,$(TIMING_ECO_DIR)/gds.hash,$(TIMING_ECO_DIR)/timing_eco.hash flow/gds.py,\
+	    $(TIMING_ECO_GDS),$(KLAYOUT_PYTHON) flow/gds.py $(TIMING_ECO_DEF) $(TIMING_ECO_GDS))
+
+# ----------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------
 
@@ -233,11 +263,23 @@ check-parser-eco: parser-eco-gds
 	LAYOUT_DEF=$(PARSER_ECO_DEF) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
+check-timing-eco: timing-eco-gds
+	@status=0; \
+	LAYOUT_DEF=$(TIMING_ECO_DEF) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	LAYOUT_DEF=$(TIMING_ECO_DEF) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	LAYOUT_DEF=$(TIMING_ECO_DEF) RVT_MINIMUM=$(RVT_MINIMUM) $(OPENROAD) scripts/vt_mix.tcl || status=1; \
+	LAYOUT_DEF=$(TIMING_ECO_DEF) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
 picture-final: gds
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(ROUTED_PICTURE) LAYOUT_VIEW=routed QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 picture-parser-eco: parser-eco-gds
 	LAYOUT_DEF=$(PARSER_ECO_DEF) LAYOUT_IMAGE=$(PARSER_ECO_DIR)/pearlite_route.png LAYOUT_VIEW=routed \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+picture-timing-eco: timing-eco-gds
+	LAYOUT_DEF=$(TIMING_ECO_DEF) LAYOUT_IMAGE=$(TIMING_ECO_DIR)/pearlite_route.png LAYOUT_VIEW=routed \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------
@@ -248,10 +290,10 @@ picture-parser-eco: parser-eco-gds
 # abstract, netlists, SPEF, each mode's constraints, and a Liberty model
 # per mode and corner. Each session writes one part, and each Liberty
 # model has a session to its own corner.
-# The views are those of release 1.1. HANDOFF_RELEASE=1.0 writes release
-# 1.0's views from the leakage ECO's layout into build/handoff, where its
+# The views are those of release 1.2. HANDOFF_RELEASE=1.0 and 1.1 write
+# the older releases' views, release 1.0's into build/handoff, where its
 # sign-off finds them.
-HANDOFF_RELEASE ?= 1.1
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_DIR    ?= $(BUILD)/handoff
 HANDOFF_LAYOUT := leakage
@@ -264,8 +306,14 @@ HANDOFF_LAYOUT := parser-eco
 HANDOFF_FLOW   := $(PARSER_ECO_DIR)
 HANDOFF_STAGE  := parser_eco
 HANDOFF_GDS    := $(PARSER_ECO_GDS)
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_DIR    ?= $(BUILD)/handoff-1.2
+HANDOFF_LAYOUT := timing-eco
+HANDOFF_FLOW   := $(TIMING_ECO_DIR)
+HANDOFF_STAGE  := timing_eco
+HANDOFF_GDS    := $(TIMING_ECO_GDS)
 else
-$(error HANDOFF_RELEASE must be 1.0 or 1.1)
+$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2)
 endif
 HANDOFF_INPUTS := $(HANDOFF_FLOW)/$(HANDOFF_STAGE).hash flow/handoff.tcl $(FLOW_COMMON)
 HANDOFF_VIEWS  := $(HANDOFF_DIR)/physical.hash $(HANDOFF_INPUTS)
@@ -311,16 +359,16 @@ handoff: $(HANDOFF_LAYOUT)-gds handoff-physical handoff-sdc handoff-liberty
 ci-flow: route
 	tclsh scripts/route_check.tcl $(FLOW_DIR)/reports signoff/pending
 
-# make signoff runs the whole sign-off of the newest release, 1.1, beside
+# make signoff runs the whole sign-off of the newest release, 1.2, beside
 # the project's own checks on its layout. Its build remakes the frozen
-# database and release 1.0 from the committed files, and their DEFs are
-# held byte for byte to those that records 014 and 015 signed off, so
-# their sign-off stands without a run of its own. Each whole run takes
-# about two hours, and two side by side ran out of the machine's 48 GB
-# (run 012), so signoff-frozen and signoff-leakage run them again on
-# their own. SIGNOFF_FLAGS can add --record or --release to every run,
-# and FROZEN_SIGNOFF_FLAGS, LEAKAGE_SIGNOFF_FLAGS and
-# PARSER_ECO_SIGNOFF_FLAGS to one each.
+# database, release 1.0 and release 1.1 from the committed files, and
+# their DEFs are held byte for byte to those that records 015, 014 and
+# 017 signed off, so their sign-off stands without a run of its own. Two
+# whole runs side by side ran out of the machine's 48 GB (run 012), so
+# signoff-frozen, signoff-leakage and signoff-parser-eco run the older
+# releases again on their own. SIGNOFF_FLAGS can add --record or
+# --release to every run, and FROZEN_SIGNOFF_FLAGS, LEAKAGE_SIGNOFF_FLAGS,
+# PARSER_ECO_SIGNOFF_FLAGS and TIMING_ECO_SIGNOFF_FLAGS to one each.
 SIGNOFF_FLAGS            ?=
 FROZEN_SIGNOFF_FLAGS     ?= $(SIGNOFF_FLAGS)
 LEAKAGE_SIGNOFF_FLAGS    ?= $(SIGNOFF_FLAGS)
@@ -328,10 +376,10 @@ PARSER_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LOGS  := $(BUILD)/signoff-logs
 RELEASE_DEFS  := runs/release-defs.sha256
 
-signoff: signoff-parser-eco
+signoff: signoff-timing-eco
 
-# The frozen and release 1.0 DEFs as they stand, against the sums of the
-# signed-off ones
+# The frozen, release 1.0 and release 1.1 DEFs as they stand, against the
+# sums of the signed-off ones
 check-release-defs:
 	sha256sum -c $(RELEASE_DEFS)
 
@@ -375,7 +423,7 @@ signoff-parser-eco: parser-eco-gds leakage-gds flow
 	$(MAKE) --no-print-directory picture-parser-eco || status=1; \
 	$(MAKE) --no-print-directory check-views HANDOFF_RELEASE=1.1 LAYOUT_DEF=$(PARSER_ECO_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-views VIEW_PARTS=pins HANDOFF_RELEASE=1.1 LAYOUT_DEF=$(LEAKAGE_DEF) || status=1; \
-	$(MAKE) --no-print-directory compare-models || status=1; \
+	$(MAKE) --no-print-directory compare-models-1.1 || status=1; \
 	$(MAKE) --no-print-directory equiv-parser-eco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_parser_eco.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-parser-eco || status=1; \
@@ -383,10 +431,32 @@ signoff-parser-eco: parser-eco-gds leakage-gds flow
 	wait $$job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite_parser_eco.log; \
 	exit $$status
 
+TIMING_ECO_CONFIG        := signoff/pearlite_timing_eco.toml
+TIMING_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+signoff-timing-eco: timing-eco-gds parser-eco-gds leakage-gds flow
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.2
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	signoff run $(TIMING_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(TIMING_ECO_SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/pearlite_timing_eco.log 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory check-release-defs || status=1; \
+	$(MAKE) --no-print-directory check-timing-eco || status=1; \
+	$(MAKE) --no-print-directory picture-timing-eco || status=1; \
+	$(MAKE) --no-print-directory check-views HANDOFF_RELEASE=1.2 LAYOUT_DEF=$(TIMING_ECO_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-views VIEW_PARTS=pins HANDOFF_RELEASE=1.2 LAYOUT_DEF=$(LEAKAGE_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-port-wires LAYOUT_DEF=$(TIMING_ECO_DEF) || status=1; \
+	$(MAKE) --no-print-directory compare-models || status=1; \
+	$(MAKE) --no-print-directory equiv-timing-eco || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CHECK_DIR)/pearlite_timing_eco.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-parser-eco || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CHECK_DIR)/pearlite_timing_eco.v || status=1; \
+	wait $$job || status=1; tail -n 40 $(SIGNOFF_LOGS)/pearlite_timing_eco.log; \
+	exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds \
 	    $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(LOG_DIR) $(LEAKAGE_DIR) $(PARSER_ECO_DIR) \
-	    $(BUILD)/handoff $(BUILD)/handoff-1.1
+	    $(TIMING_ECO_DIR) $(BUILD)/handoff $(BUILD)/handoff-1.1 $(BUILD)/handoff-1.2
 
 # ----------------------------------------------------------------------
 # Equivalence
@@ -402,7 +472,7 @@ EQUIV_DIR     ?= $(BUILD)/equiv
 EQUIV_STAGES  := scan place cts route eco
 EQUIV_NETLIST ?=
 
-.PHONY: equiv equiv-parser-eco
+.PHONY: equiv equiv-parser-eco equiv-timing-eco
 
 equiv: $(if $(EQUIV_NETLIST),synth,flow)
 	@netlist="$(EQUIV_NETLIST)"; \
@@ -423,6 +493,13 @@ equiv-parser-eco: parser-eco
 	@mkdir -p $(BUILD)/equiv-parser-eco
 	$(EQUIV_RUN) $(PARSER_ECO_SRC)/files.f $(PARSER_ECO_DIR)/parser_eco.odb $(PARSER_ECO_DIR)/synth/stages \
 	    $(BUILD)/equiv-parser-eco $(EQUIV_THREADS) $(EQUIV_BUDGET)
+
+# The timing ECO's database against the same patched RTL, since release
+# 1.2 changes no function
+equiv-timing-eco: timing-eco parser-eco-synth
+	@mkdir -p $(BUILD)/equiv-timing-eco
+	$(EQUIV_RUN) $(PARSER_ECO_SRC)/files.f $(TIMING_ECO_DIR)/timing_eco.odb $(PARSER_ECO_DIR)/synth/stages \
+	    $(BUILD)/equiv-timing-eco $(EQUIV_THREADS) $(EQUIV_BUDGET)
 
 # ----------------------------------------------------------------------
 # Scan shift and reset simulations
@@ -472,6 +549,10 @@ $(CHECK_DIR)/pearlite_parser_eco.v: $(PARSER_ECO_DEF)
 	@mkdir -p $(CHECK_DIR)
 	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ $(OPENROAD) scripts/def_netlist.tcl > $(CHECK_DIR)/def_netlist.log 2>&1 \
 	    || { tail -n 20 $(CHECK_DIR)/def_netlist.log; exit 1; }
+$(CHECK_DIR)/pearlite_timing_eco.v: $(TIMING_ECO_DEF)
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ $(OPENROAD) scripts/def_netlist.tcl > $(CHECK_DIR)/def_netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/def_netlist.log; exit 1; }
 $(CHECK_DIR)/pearlite_%.v: $(FLOW_DIR)/%.def
 	@mkdir -p $(CHECK_DIR)
 	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ $(OPENROAD) scripts/def_netlist.tcl > $(CHECK_DIR)/def_netlist.log 2>&1 \
@@ -516,9 +597,12 @@ ci:
 	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function \
 	    > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
 	eco_job=""; \
+	timing_job=""; \
 	if $(MAKE) --no-print-directory parser-eco-src; then \
 	    signoff run $(PARSER_ECO_CONFIG) -j 2 --only lock,design,bench --out $(CI_DIR)/parser_eco \
 	        > $(CI_DIR)/parser_eco.log 2>&1 & eco_job=$$!; \
+	    signoff run $(TIMING_ECO_CONFIG) -j 2 --only lock,design,bench --out $(CI_DIR)/timing_eco \
+	        > $(CI_DIR)/timing_eco.log 2>&1 & timing_job=$$!; \
 	else status=1; fi; \
 	$(MAKE) --no-print-directory place check || status=1; \
 	early_job=""; \
@@ -532,6 +616,8 @@ ci:
 	tail -n 12 $(CI_DIR)/function.log; \
 	if [ -n "$$eco_job" ]; then wait $$eco_job || status=1; tail -n 6 $(CI_DIR)/parser_eco.log; \
 	else echo "release 1.1 bench: no patched sources"; status=1; fi; \
+	if [ -n "$$timing_job" ]; then wait $$timing_job || status=1; tail -n 6 $(CI_DIR)/timing_eco.log; \
+	else echo "release 1.2 bench: no patched sources"; status=1; fi; \
 	if [ -n "$$early_job" ]; then wait $$early_job || status=1; tail -n 12 $(CI_DIR)/early.log; \
 	else echo "early sign-off: no placed design"; status=1; fi; \
 	exit $$status
@@ -590,14 +676,30 @@ VIEW_CORNERS_SHIFT ?= SS FF
 VIEW_RUN           := HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) \
                       $(OPENROAD) scripts/check_views.tcl
 
-.PHONY: check-views compare-models
+.PHONY: check-views compare-models compare-models-1.1 check-port-wires
 
-# Every arc of release 1.1's models against release 1.0's, read at the view
-# check's 20 ps and 2.88 fF
+# Every point of every table of release 1.2's models against release
+# 1.0's, held to 2 ps but for the waived arcs, and against release 1.1's,
+# reported only. compare-models-1.1 reports release 1.1 against 1.0.
+MODEL_WAIVERS := signoff/model_waivers.txt
+
 compare-models:
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
-	python3 scripts/compare_models.py $(BUILD)/handoff $(BUILD)/handoff-1.1
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.2
+	python3 scripts/compare_models.py $(BUILD)/handoff-1.1 $(BUILD)/handoff-1.2 --report-only
+	python3 scripts/compare_models.py $(BUILD)/handoff $(BUILD)/handoff-1.2 --waivers $(MODEL_WAIVERS)
+
+compare-models-1.1:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
+	python3 scripts/compare_models.py $(BUILD)/handoff $(BUILD)/handoff-1.1 --report-only
+
+# The wires of every port net of LAYOUT_DEF against release 1.0's
+PORT_WIRES_REFERENCE ?= $(LEAKAGE_DEF)
+
+check-port-wires:
+	python3 scripts/check_port_wires.py $(PORT_WIRES_REFERENCE) $(LAYOUT_DEF)
 
 check-views:
 	@status=0; \
