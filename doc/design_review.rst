@@ -308,3 +308,54 @@ packets of 1 to 39 PRBs at W = 8 to 16 within 5 beats in 8 never occupy more
 than 3 entries, that a cut always leaves room for its end entry, that every
 beat that arrives while an end entry waits has one outcome, and that each
 packet counts once.
+
+Review of the timing ECO (release 1.2)
+--------------------------------------
+
+The timing ECO of release 1.2 was reviewed once by reading, from the
+requirements, the plan, the release 1.1 records, the integration notes, the
+constraints and the release 1.1 ECO script. Its findings T1 to T5 are given
+in the following table, with the check or run that covers each. T1, T2 and
+T3 are serious. Record 018 gives the paths read before the change, each
+trial and the checks of the last. No release run has been made.
+
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| ID   | Severity | Failing case                       | Fix, or reason for none        | Covered by           | Status       |
++======+==========+====================================+================================+======================+==============+
+| T1   | High     | The worst path of release 1.1 is   | lost_pulses[0..1] move beside  | Sign-off slack at SS | Met: setup   |
+|      |          | rst_n to lost_pulses[1] (+9.0 ps), | the pulse registers that feed  | with the reset       | at SS +36.3  |
+|      |          | on a WB parser clock leaf about    | the same counters, onto their  | endpoints listed;    | ps; rst_n    |
+|      |          | 21 ps later than the counters'.    | free-running leaf outside the  | the model comparison | setup arc    |
+|      |          | A leaf change alone cuts the       | port guard, with their clear   | of the reset arcs.   | within 2 ps. |
+|      |          | reset path's capture time. The     | gates, and lost_pulses[1]'s    |                      | ctl_rst_n    |
+|      |          | plan blamed the counters' clear.   | gate takes its neighbour's     |                      | +4.8 ps at   |
+|      |          |                                    | clear net.                     |                      | FF, waived   |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| T2   | High     | Port arcs moved with no cell on    | Every net whose pins are       | The port wire check  | Port nets    |
+|      |          | them changed (drop_wb_data[38]     | release 1.0's gets release     | and its fault; the   | equal release|
+|      |          | +7.0 ps at SS, ins_eb_data[376]    | 1.0's wires back after         | model comparison.    | 1.0's. Arcs  |
+|      |          | -11.2 ps) through rerouted         | routing, other unchanged nets  |                      | whose        |
+|      |          | neighbours, and release 1.2's own  | release 1.1's, and only the    |                      | neighbours   |
+|      |          | routing would move port wires      | nets that the ECO changed are  |                      | release 1.1  |
+|      |          | again.                             | routed around them.            |                      | removed stay |
+|      |          |                                    |                                |                      | moved        |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| T3   | High     | The model comparison read one      | Every table point at every     | compare_models       | Not met: 14  |
+|      |          | table point, only reported, and    | corner: delays within 2 ps     | against release 1.0, | pin arcs     |
+|      |          | gave no direction for delays.      | either way, constraints at     | held, and against    | beyond 2 ps, |
+|      |          |                                    | most 2 ps above release 1.0's; | release 1.1,         | each waived  |
+|      |          |                                    | a failing check with a planted | reported; its fault. | with a bound |
+|      |          |                                    | arc, also reporting against    |                      | and cause    |
+|      |          |                                    | release 1.1.                   |                      |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| T4   | Medium   | The goals cited the frozen         | Goals in both modes at SS, TT  | Sign-off's goals.    | Met but FF   |
+|      |          | layout's figures and had none at   | and FF at release 1.0's        |                      | setup,       |
+|      |          | TT.                                | figures of run 014.            |                      | +169.5 ps    |
+|      |          |                                    |                                |                      | against      |
+|      |          |                                    |                                |                      | +169.9 ps    |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+
+| T5   | Medium   | The plan's example RTL change      | No RTL change: the paths were  | Sign-off's bench and | No second    |
+|      |          | counts 1 where a parser discard    | closed in the layout, so       | equivalence on the   | patch        |
+|      |          | and a lost first beat meet in one  | release 1.2 implements release |                      |              |
+|      |          | cycle, against 2 today.            | 1.1's patched RTL unchanged.   | patched RTL.         |              |
++------+----------+------------------------------------+--------------------------------+----------------------+--------------+

@@ -10,11 +10,14 @@ clocks, budgets and floorplan in sections 12 to 16 of the specification.
 1 Views
 -------------
 
-``make handoff`` writes the views of release 1.1 to ``build/handoff-1.1``.
-Release 1.1 is the parser counting ECO on a copy of the release 1.0
-database, which is the frozen routed database after the timing ECO with the
-leakage-recovery swaps. ``make handoff HANDOFF_RELEASE=1.0`` writes the
-views of release 1.0 to ``build/handoff``. The views are given in the
+``make handoff`` writes the views of release 1.2 to ``build/handoff-1.2``.
+Release 1.2 is a timing ECO on a copy of the release 1.1 database, release
+1.1 the parser counting ECO on a copy of the release 1.0 database, and
+release 1.0 the frozen routed database with the leakage-recovery swaps.
+Release 1.1 is the released design until release 1.2 is signed off (section
+1.6). ``make handoff HANDOFF_RELEASE=1.1`` writes the views of release 1.1
+to ``build/handoff-1.1``, and ``HANDOFF_RELEASE=1.0`` those of release 1.0
+to ``build/handoff``. The views are given in the
 following table.
 
 =========================  =====================================================
@@ -174,13 +177,56 @@ at FF
 
 About 7,100 to 8,000 of each model's 17,172 arcs changed, and 65 at SS, 32
 at TT and 29 at FF by more than 2 ps. The largest change is the setup of
-``ctl_rst_n``, and the next that of ``rst_n`` (+25.1 ps at SS): the counters'
-clear, which both resets drive, now also feeds the rebuilt adders of the two
-DISCARD_SECTIONS counters, so a top must deliver the resets that much earlier
-than release 1.0 needed. The block's own input budget for them still holds
+``ctl_rst_n``, and the next that of ``rst_n`` (+25.1 ps at SS). Both resets
+drive the counters' clear, and release 1.1 added the flip-flop
+``lost_pulses[1]`` on that clear, placed by the WB parser far from the
+counters' clear net, on a clock leaf about 21 ps later than the counters',
+so its reset path became the worst.
+A top must deliver the resets that much earlier than release 1.0 needed.
+Release 1.2 gives this back (section 1.6). The block's own input budget for them still holds
 (sign-off, run 017). The largest change of an output's delay is +7.0 ps at
 SS (``drop_wb_data[38]``), and of another input's setup -11.2 ps
 (``ins_eb_data[376]``), through rerouted neighbours.
+
+1.6 Release 1.2 against releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a timing ECO on release 1.1 and changes no function, port,
+pin or register. The two flip-flops that release 1.1 added move beside the
+counters onto their clock leaf, cells of the parser and counter cones are
+sized, and every net that the ECO did not change keeps release 1.0's or
+release 1.1's wires. Release 1.2 is not signed off (README, Status), so
+these views are for early integration only.
+
+``make compare-models`` reads every point of every table of the models at
+every corner. A delay must stay within 2 ps of release 1.0's either way, and
+a setup or hold constraint at most 2 ps above it. The following table gives
+the arcs beyond that rule.
+
+==============================  ==========  ==========  ======================
+Comparison                      Arcs        Pin arcs    Largest change
+==============================  ==========  ==========  ======================
+Release 1.1 against 1.0         190         20          +39.9 ps, setup of
+                                                        ``ctl_rst_n`` at SS
+Release 1.2 against 1.0         112         14          +8.1 ps, hold of
+                                                        ``ring_e_rx_tdata[184]``
+                                                        at SS
+Release 1.2 against 1.1         54          n/a         reported only
+==============================  ==========  ==========  ======================
+
+The reset arcs of release 1.1 come back: the setup of ``rst_n`` is within
+2 ps of release 1.0's at every corner, and that of ``ctl_rst_n`` within
+2 ps at SS and TT and 4.8 ps above it at FF. The 14 pin arcs that stay
+beyond the rule, each with its bound and cause, are listed in
+``signoff/model_waivers.txt``. Most follow nets that release 1.1 removed or
+reconnected beside long port-path nets. For example the hold constraint of
+``ring_e_rx_tdata[184]`` is 8.1 ps above release 1.0's and that of
+``ring_w_rx_tvalid`` 7.9 ps, and the delays of ``ring_e_tx_tdata[4]`` and
+``[72]`` are about 3 ps shorter.
+
+A top that closed against release 1.0 must keep 2 ps of margin against
+release 1.0's models on every arc, and more on the waived arcs, up to their
+bounds. The abstract's pins are those of release 1.0.
 
 ---------------
 2 Physical
