@@ -53,7 +53,7 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
 017    7379c8b   release 1.1      +9.0 ps      0      +12.2 ps FF  0         0 beyond    493 added, 410
                  (SIGNOFF PASS)   (SS)                                       stock       removed, 34.8% RVT
 018    eeeadf8   timing ECO,      +36.3 ps     0      +14.7 ps FF  0         not run     21 moved, 127
-                 record run of    (SS), FF                                   stock       added, 252 Vt;
+                 record run of    (SS), FF                                               added, 252 Vt;
                  its figures      +169.5 ps                                              112 model arcs
                                                                                          waived
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
