@@ -241,6 +241,13 @@ Equivalence             the ECO's database against release 1.1's patched RTL:
 Scan shift              16 chains, 33,568 flip-flops, 2,578 shifts, PASS
 Reset check             control outputs known in all 125 core cycles, on the
                         patched RTL and on the ECO's netlist
+Views                   0 pin mismatches between the release 1.2 abstract and
+                        the ECO's DEF, and 0 against the release 1.0 DEF
+                        (2,985 pins); every sampled model arc within the
+                        check's bound of flat timing
+Port wires              2,983 port nets, wires equal to release 1.0's
+Picture                 ``make picture-timing-eco``, committed as
+                        ``doc/pearlite_layout_1_2.png``
 ======================  ==========================================================
 
 A whole run of ``signoff run signoff/pearlite_timing_eco.toml`` was started
