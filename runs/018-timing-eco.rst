@@ -188,8 +188,11 @@ Hold at FF, all endpoints       +15.0 ps     +13.5 ps     +15.0 ps
 -----------------------------
 
 A ``--record`` run of the checks that give figures (bench, size, placement,
-routing, power, slack, exceptions, constrained and frozen) on trial 10 wrote
-the configuration's rows of ``runs/signoff.csv``. Its slack check gave the
+routing, power, slack, exceptions, constrained and frozen) on trial 10, at
+commit eeeadf8, wrote the configuration's rows of ``runs/signoff.csv``. All
+nine checks passed: bench 16 of 16, routing 6 of 6, slack 36 of 36 items,
+constrained 19 of 19, and power 146.77 mW at TT, against 146.69 mW for
+release 1.0 (run 014) and 146.73 mW for release 1.1 (run 017). Its slack check gave the
 following worst slacks against the goals, which are release 1.0's figures.
 
 =========================  ===========  ===========  ======
@@ -263,5 +266,6 @@ signed off and not tagged. The faults of the configuration, among them
 those of the port wire check and the model comparison, have only been
 seen to fail outside sign-off (``port_wire_moved`` on release 1.1's DEF,
 ``model_arc_bad`` on a copy of the release 1.2 models). The FF setup goal and the model rule (T3) are not met. Leakage
-at SS and power at TT of the three releases from one timer were not
-measured.
+at SS of the three releases from one timer was not measured, and the figures
+of the other three configurations in ``runs/signoff.csv`` were not renewed
+from their signed-off layouts.

@@ -41,3 +41,17 @@ pearlite_parser_eco,setup_slack_ns,0.012463
 pearlite_parser_eco,synth_cells,111012
 pearlite_parser_eco,timed_endpoints,140762
 pearlite_parser_eco,wire_length_um,1.44695e+06
+pearlite_timing_eco,bench_latency_cycles,18
+pearlite_timing_eco,bench_ring_gbps,215.1
+pearlite_timing_eco,cell_area_um2,22654.2
+pearlite_timing_eco,core_area_um2,60290.2
+pearlite_timing_eco,die_area_um2,62559.1
+pearlite_timing_eco,excepted_endpoints,0
+pearlite_timing_eco,exceptions,2
+pearlite_timing_eco,hold_slack_ns,0.014668
+pearlite_timing_eco,period_ns,0.741
+pearlite_timing_eco,power_mw,146.769
+pearlite_timing_eco,setup_slack_ns,0.036328
+pearlite_timing_eco,synth_cells,111012
+pearlite_timing_eco,timed_endpoints,140762
+pearlite_timing_eco,wire_length_um,1.44705e+06
