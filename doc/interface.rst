@@ -8,11 +8,13 @@ Pearlite-ADM Interface
 
 The block ``pearlite`` has two ring ports (west and east), a drop port and an
 insert port for each direction (EB and WB), an AXI4-Lite control slave, two
-clocks, two resets and the scan ports. Every ring, local and AXI4-Lite input is
-registered at its pin, with no logic ahead of the first flip-flop except a
-load enable, and every such output is driven straight from a flip-flop. The
-ports are given in the following table, where the budget is the time inside
-the block from the mean clock arrival at the port register (section 6).
+clocks, two resets and the scan ports. Every ring, local and AXI4-Lite input
+except drop_*_ready, which reaches the drop FIFO's count and output register
+through logic, is registered at its pin, with no logic ahead of the first
+flip-flop except a load enable, and every such output is driven straight from
+a flip-flop. The ports are given in the following table, where the budget is
+the time inside the block from the mean clock arrival at the port register
+(section 6).
 
 ================  ===  =====  =======  =====  ===========
 Port              Dir  Width  Clock    Edge   Budget (ps)
@@ -102,11 +104,14 @@ are as follows:
 * tkeep is read only on a tlast beat. The block sends tkeep all ones on every
   other tx beat. Bytes after the last valid byte of a tx beat are not defined.
 * ``ring_*_link_up`` is a level that covers both rx and tx of its port and may
-  change in any cycle. While it is low, rx beats are discarded and no tx beat
-  is sent.
+  change in any cycle. While it is low, rx beats are discarded. tx follows it
+  two clk cycles late. A tx beat can be sent in the first two cycles in which
+  it is low, and none after them.
 * The first tx beat after a core reset, and after every rise of link_up, is a
   closing beat (tlast, tkeep all zero, tdata zero). It waits only for the
-  5-in-8 limit.
+  5-in-8 limit. It is on the tx pins in the third cycle with link_up high, and
+  no earlier than the second cycle after a core reset ends, unless the 5-in-8
+  limit holds it.
 
 EB takes ``ring_w_rx_*`` and sends on ``ring_e_tx_*``, and WB takes
 ``ring_e_rx_*`` and sends on ``ring_w_tx_*``. During wrap a tx port also
@@ -123,10 +128,10 @@ The drop and insert ports use valid/ready. A record (``*_data`` and ``*_tag``)
 is transferred at a rising clk edge at which valid and ready are both high.
 Once valid is high, the source keeps valid, data and tag unchanged until the
 transfer. Ready may rise and fall in any cycle, and no ready depends on its
-valid within a cycle, because both are registered at the pins. The one
-exception to the source rule is a core reset, during which drop_*_valid falls
-without a transfer (section 7). The record format is given in the
-Specification, section 5.
+valid within a cycle, because the block drives its valids and readies from
+flip-flops. The one exception to the source rule is a core reset, during which
+drop_*_valid falls without a transfer (section 7). The record format is given
+in the Specification, section 5.
 
 3.2 Drop ports
 ~~~~~~~~~~~~~~
@@ -272,7 +277,8 @@ i   Name              Counts
                       section at the merge output with both links down, and a
                       packet that meets a down link at the egress or is cut
                       there by a link going down
-5   SHORT_SECTIONS    Sections ended short with a marker: a short packet, a
+5   SHORT_SECTIONS    Sections ended short with a marker: a short packet
+                      (also when its section is later discarded or cut), a
                       link going down on rx mid-section, a parser input
                       overflow in an open packet whose section is not yet
                       complete, a PRB of a dropped section that meets a full
@@ -281,12 +287,13 @@ i   Name              Counts
                       timeout)
 ==  ================  =========================================================
 
-A section can be counted in more than one counter. A packet cut at the egress,
-for example, counts in TX_SECTIONS and in DISCARD_SECTIONS, and a dropped
-section whose header meets a full FIFO counts in DROP_SECTIONS and
-DISCARD_SECTIONS. Beats that a parser discards while it resynchronizes are
-not a section and are not counted. A packet whose first beat the parser loses
-is counted once, and its later beats, which the parser discards, are not.
+A section can be counted in more than one counter, but at most once in each. A
+packet cut at the egress, for example, counts in TX_SECTIONS and in
+DISCARD_SECTIONS, and a dropped section whose header meets a full FIFO counts
+in DROP_SECTIONS and DISCARD_SECTIONS. Beats that a parser discards while it
+resynchronizes are not a section and are not counted. A packet whose first beat
+the parser loses is counted once, and its later beats, which the parser
+discards, are not.
 
 The counters are 32 bits wide, wrap around and are kept in the clk domain.
 Both rst_n low and ctl_rst_n low clear them. Two events of one counter in one
@@ -362,7 +369,11 @@ is given in the following table.
 | Port      | During a core reset              | After a core reset               |
 +===========+==================================+==================================+
 | Ring rx   | Beats are discarded.             | Beats are discarded up to and    |
-|           |                                  | including the next tlast.        |
+|           |                                  | including the next tlast. A beat |
+|           |                                  | in the cycle that ends at the    |
+|           |                                  | edge that first samples rst_n    |
+|           |                                  | high is the first beat after the |
+|           |                                  | reset.                           |
 +-----------+----------------------------------+----------------------------------+
 | Ring tx   | tvalid is low, and the packet in | A closing beat is sent as soon   |
 |           | flight is dropped without an     | as the link is up, then packets. |

@@ -177,7 +177,9 @@ section               stored, if that beat is a tlast under  skip steps to the
 ====================  =====================================  ===================
 
 A PRB that ends exactly at the end of a full tlast beat frees that beat, and
-the end marker of the short packet follows in the next cycle.
+the end marker of the short packet follows in the next cycle. In a short
+packet, a tlast beat that is not full is freed by the end marker, even when a
+PRB ends at its last valid byte.
 
 A lost beat cuts an open packet, which is one whose earlier beats were
 written and whose tlast was neither written nor lost, and which was not cut
@@ -477,8 +479,9 @@ reservations of sections already admitted, number at least numPrb + 1.
 Otherwise the whole section is discarded (DISCARD_SECTIONS), so a full buffer
 never holds part of a section. Every passing section reserves numPrb + 1
 records at its header, even when it goes through in bypass, and the
-reservation is released as its records leave. The largest section is 256
-records, so two of them fit.
+reservation is released as its records leave. The part that a short section
+does not use is released when its end marker reaches the merge. The largest
+section is 256 records, so two of them fit.
 
 When the buffer is empty and the merge output takes the record, a passing
 record goes straight into the merge output register in one cycle. Otherwise it
@@ -508,7 +511,10 @@ The insert port checks each record before it reaches the merge. Its rules apply
 in the following order:
 
 1. After a core reset, and after a timeout, records are accepted and discarded
-   until a header record. ins_*_ready is high while discarding.
+   until a header record. ins_*_ready is high while discarding, except that
+   after a timeout it can be low until the merge has taken the section's end
+   marker. A PRB record offered while no insert section is open is also taken
+   and discarded, and is not counted.
 2. A header with numPrb = 0 is discarded with its records up to the next
    header (DISCARD_SECTIONS).
 3. An open insert section takes numPrb PRB records, and the numPrb-th ends it
@@ -600,13 +606,15 @@ The egress follows these rules:
 
 * A packet starts only while the port's link is up. A packet that reaches the
   egress while its port is down is discarded whole (DISCARD_SECTIONS).
-* If the link goes down while a packet is being sent, the egress stops at once,
-  discards the rest of that packet and counts it in DISCARD_SECTIONS for its
-  direction. The next hop ends the section short.
+* If the link goes down while a packet is being sent, the egress stops two
+  cycles after link_up falls, discards the rest of that packet and counts it
+  in DISCARD_SECTIONS for its direction. The next hop ends the section short.
 * Whenever the link comes up, and as soon as a core reset ends with the link
   up, a closing beat is sent before anything else. It waits only for the 5-in-8
   limit, and never for traffic, so the next hop's resynchronization ends at
-  once.
+  once. It is on the tx pins in the third cycle with link_up high, and no
+  earlier than the second cycle after a core reset ends, unless the 5-in-8
+  limit holds it.
 
 A link change that falls between packets ends no section short. A section that
 was already routed keeps its port, and only the next header sees the new link
@@ -753,12 +761,13 @@ and need no hold buffer. The last flip-flop of each chain stays last.
 -----------------
 
 Every ring, local and AXI4-Lite port is registered next to its pin, so each
-port path is one wire and a buffer. Port budgets count from the mean clock
-arrival at the port registers, because the neighbors' clock trees have the
-same capped insertion delay. Insertion delay therefore does not come out of a
-port budget, but every port register must lie within 30 ps of the mean arrival
-of its clock. The budget inside the block is the period less the outside delay
-and the 25 ps setup uncertainty, as the following table shows.
+port path is one wire and a buffer, except drop_*_ready, which reaches the drop
+FIFO's count and output register through logic. Port budgets count from the
+mean clock arrival at the port registers, because the neighbors' clock trees
+have the same capped insertion delay. Insertion delay therefore does not come
+out of a port budget, but every port register must lie within 30 ps of the mean
+arrival of its clock. The budget inside the block is the period less the
+outside delay and the 25 ps setup uncertainty, as the following table shows.
 
 ==========  =======  ==============  ===========  =============
 Interface   Period   Outside delay   Uncertainty  Inside budget
