@@ -234,9 +234,6 @@ DISCARD_SECTIONS, and is discarded up to its tlast. PRB 8 in cycle 10 frees
 beat 6, so if that packet has one beat, the first beat of the next packet in
 cycle 11 is taken.
 
-Release 1.0 of the block lost every beat that arrived while an end entry
-waited, and counted a packet whose first beat was lost in no register.
-
 --------------
 4 Ring framing
 --------------
@@ -927,10 +924,10 @@ configuration.
 
 Cells are LVT by default. SLVT is used only where timing needs it, and stays at
 or below 35% of cells at every stage. After closure, the leakage ECO swaps
-cells with slack to RVT on a copy of the frozen routed database until RVT is
-at least 30% of cells, and its layout, which is the one released, is signed
-off in a configuration of its own against the frozen one. The ECO adds no setup or hold violation at any corner and keeps the
-insertion delay within its cap. The LVT and SLVT implants must be at least
+cells with slack to RVT on a copy of the routed database until RVT is at
+least 30% of cells. Its layout is the one released, and sign-off holds it to
+the routed one. The ECO adds no setup or hold violation at any corner and
+keeps the insertion delay within its cap. The LVT and SLVT implants must be at least
 108 nm wide in every row (ASAP7 design rule manual, section 3.7), so the ECO
 places the fillers again with RVT fillers among them, and the Vt mix check
 fails on a narrower run of either flavour.
@@ -987,15 +984,19 @@ rules        Rule hits, lowest index, range edges, 1-PRB sections dropped, rule
 buffer       Admission, whole-section discard, bypass, 1-PRB sections through
              the buffer
 drop_ready   Drop ready gaps shorter and longer than the FIFO, 5-beat bursts at
-             every phase
+             every phase, and a short packet whose header meets a full FIFO
+             and one that the FIFO cuts, each counted once in SHORT_SECTIONS
 links        Link down and up on each side mid-section and between packets,
              both links down, a flap, wrap and return, closing beats. Parser
              input overflow on the west port with exact outcomes and counter
              increments: the example of section 3, a lost tlast with a
-             one-beat packet behind it, and a two-cycle flap ahead of a
-             burst
+             one-beat packet behind it, a two-cycle flap ahead of a burst,
+             and a run of short packets that leaves a cut packet's end entry
+             in the fourth entry, on both ports
 core_reset   Core reset alone in mid-traffic on every port, and an access in the
-             first cycle after it
+             first cycle after it. A one-cycle core reset at the fifth of five
+             tx beats in a row, on each tx port, with the 5-in-8 window held
+             across it
 ctl_reset    Control reset alone in mid-traffic and mid-transaction, and an
              access in the first cycle after it
 registers    Register map, byte strobes, error responses, a read and a write of
