@@ -38,7 +38,7 @@ export FLOW_BUILD   := $(FLOW_DIR)
 export NETLIST      := $(SYNTH_DIR)/pearlite.v
 export FLOW_THREADS := $(LAYOUT_THREADS)
 
-.PHONY: all src synth floorplan pdn scan place cts route eco gds flow check picture \
+.PHONY: all src synth floorplan pdn scan place cts route eco sram-lead gds flow check picture \
         leakage leakage-gds check-cts check-final check-leakage picture-final handoff \
         handoff-physical handoff-sdc handoff-liberty ci-flow signoff clean
 
@@ -117,12 +117,17 @@ eco: route
 	$(call stage,eco,$(FLOW_DIR)/eco.hash,$(FLOW_DIR)/route.hash flow/eco.tcl $(FLOW_COMMON),\
 	    $(FLOW_DIR)/eco.odb,$(ROUTER_RUN) flow/eco.tcl)
 
+# The SRAM clock leads are measured on the routed wires and set again
+sram-lead: eco
+	$(call stage,sram-lead,$(FLOW_DIR)/sram_lead.hash,$(FLOW_DIR)/eco.hash flow/sram_lead.tcl $(FLOW_COMMON),\
+	    $(FLOW_DIR)/sram_lead.odb,$(ROUTER_RUN) flow/sram_lead.tcl)
+
 # The routed DEF is merged with the cell layouts by KLayout
-gds: eco
-	$(call stage,gds,$(FLOW_DIR)/gds.hash,$(FLOW_DIR)/eco.hash flow/gds.py,\
+gds: sram-lead
+	$(call stage,gds,$(FLOW_DIR)/gds.hash,$(FLOW_DIR)/sram_lead.hash flow/gds.py,\
 	    $(GDS),$(KLAYOUT_PYTHON) flow/gds.py $(FINAL_DEF) $(GDS))
 
-# The routed layout ends with the timing ECO and its GDS
+# The routed layout ends with the timing ECO, the SRAM leads and its GDS
 flow: gds
 
 # ----------------------------------------------------------------------
@@ -138,9 +143,9 @@ LEAKAGE_GDS := $(LEAKAGE_DIR)/pearlite.gds
 
 leakage leakage-gds: private LOG_DIR := $(LEAKAGE_DIR)/logs
 
-leakage: eco
-	$(call stage,leakage,$(LEAKAGE_DIR)/leakage.hash,$(FLOW_DIR)/eco.hash flow/leakage.tcl $(FLOW_COMMON),\
-	    $(LEAKAGE_DIR)/leakage.odb,cp $(FLOW_DIR)/eco.odb $(LEAKAGE_DIR)/start.odb && \
+leakage: sram-lead
+	$(call stage,leakage,$(LEAKAGE_DIR)/leakage.hash,$(FLOW_DIR)/sram_lead.hash flow/leakage.tcl $(FLOW_COMMON),\
+	    $(LEAKAGE_DIR)/leakage.odb,cp $(FLOW_DIR)/sram_lead.odb $(LEAKAGE_DIR)/start.odb && \
 	    FLOW_BUILD=$(LEAKAGE_DIR) $(ROUTER_RUN) flow/leakage.tcl)
 
 leakage-gds: leakage
@@ -282,7 +287,7 @@ clean:
 # equiv EQUIV_NETLIST=build/synth/pearlite.v), and then only synthesis
 # is brought up to date for its stages.
 EQUIV_DIR     ?= $(BUILD)/equiv
-EQUIV_STAGES  := scan place cts route eco
+EQUIV_STAGES  := scan place cts route eco sram_lead
 EQUIV_NETLIST ?=
 
 .PHONY: equiv
