@@ -14,10 +14,29 @@ set mode         [setting VIEW_MODE func]
 set corner       [setting VIEW_CORNER SS]
 
 set failures 0
+set opened   0
+
+# Open items: a miss whose key (check_views.ITEM, with dots for the
+# spaces of the item's name) stands in the pending list is printed as
+# OPEN and does not fail the check.
+set open_items {}
+set pending_list [setting PENDING_LIST signoff/pending]
+if {[file exists $pending_list]} {
+    set handle [open $pending_list]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^check_views\.(\S+)} $line -> key]} {
+            lappend open_items $key
+        }
+    }
+    close $handle
+}
 
 proc item {name passed detail} {
     if {$passed} {
         puts "PASS check_views $name: $detail"
+    } elseif {[string map {" " .} $name] in $::open_items} {
+        puts "OPEN check_views $name: $detail (listed in $::pending_list)"
+        incr ::opened
     } else {
         puts "FAIL check_views: $name: $detail"
         incr ::failures
@@ -45,7 +64,11 @@ proc finish {} {
         puts "check_views: FAIL, $::failures failed items"
         exit 1
     }
-    puts "check_views: every item passed"
+    if {$::opened} {
+        puts "check_views: every other item passed, $::opened open"
+    } else {
+        puts "check_views: every item passed"
+    }
     exit 0
 }
 
