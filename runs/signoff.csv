@@ -13,6 +13,20 @@ pearlite,setup_slack_ns,0.036191
 pearlite,synth_cells,111017
 pearlite,timed_endpoints,140746
 pearlite,wire_length_um,1.44303e+06
+pearlite_1_3,bench_latency_cycles,18
+pearlite_1_3,bench_ring_gbps,215.1
+pearlite_1_3,cell_area_um2,22674.3
+pearlite_1_3,core_area_um2,60290.2
+pearlite_1_3,die_area_um2,62559.1
+pearlite_1_3,excepted_endpoints,0
+pearlite_1_3,exceptions,2
+pearlite_1_3,hold_slack_ns,0.012634
+pearlite_1_3,period_ns,0.741
+pearlite_1_3,power_mw,147.29
+pearlite_1_3,setup_slack_ns,0.022635
+pearlite_1_3,synth_cells,110986
+pearlite_1_3,timed_endpoints,140770
+pearlite_1_3,wire_length_um,1.44639e+06
 pearlite_leakage,bench_latency_cycles,18
 pearlite_leakage,bench_ring_gbps,215.1
 pearlite_leakage,cell_area_um2,22634.1
