@@ -10,14 +10,11 @@ clocks, budgets and floorplan in sections 12 to 16 of the specification.
 1 Views
 -------------
 
-``make handoff`` writes the views of release 1.2 to ``build/handoff-1.2``.
-Release 1.2 is a timing ECO on a copy of the release 1.1 database, release
-1.1 the parser counting ECO on a copy of the release 1.0 database, and
-release 1.0 the frozen routed database with the leakage-recovery swaps.
-Release 1.1 is the released design until release 1.2 is signed off (section
-1.6). ``make handoff HANDOFF_RELEASE=1.1`` writes the views of release 1.1
-to ``build/handoff-1.1``, and ``HANDOFF_RELEASE=1.0`` those of release 1.0
-to ``build/handoff``. The views are given in the
+``make handoff`` writes the views of release 1.3 to ``build/handoff``.
+Release 1.3 is laid out in one run from the frozen RTL with the patches of
+``eco/``, and ends with the leakage-recovery swaps on a copy of the routed
+database. Its ports, outline and pins are those of release 1.1 and its
+models are new (section 1.5). The views are given in the
 following table.
 
 =========================  =====================================================
@@ -59,10 +56,8 @@ The top times its own drivers.
 
 The arcs count from the clock ports, so they carry the block's clock insertion
 delay. For example, the clock-to-output delay of ``ring_w_tx_tvalid`` into
-the smallest load, with a clock transition of 20 ps, is 485 ps at SS, 355 ps
-at TT and 281 ps at FF (models of the leakage ECO's layout, release 1.0 at
-commit f1ef1e6, run 014). The release 1.1 models give the same arcs of that
-port within 0.02 ps (run 017).
+the smallest load, with a clock transition of 20 ps, is 489 ps at SS, 369 ps
+at TT and 301 ps at FF (run 019).
 
 The SRAMs have a typical-only timing view, which the block's constraints
 derate by 10% at every corner. Every arc that passes through an SRAM is
@@ -114,16 +109,30 @@ that both sides have.
 =======  ======  ========  ========  ========  ========  ====================
 Mode     Corner  Ring      Local     Control   Clocks    Result
 =======  ======  ========  ========  ========  ========  ====================
-func     SS      -0.89 ps  -0.94 ps  -1.33 ps  -0.68 ps  pass
-func     TT      +0.53 ps  -0.66 ps  -0.79 ps  -0.62 ps  pass
-func     FF      -0.42 ps  -0.45 ps  -0.52 ps  -0.04 ps  pass
-shift    SS      -0.89 ps  -0.94 ps  -1.33 ps  -2.21 ps  pass
-shift    FF      -0.42 ps  -0.45 ps  -0.52 ps  -1.27 ps  pass
+func     SS      -0.94 ps  -7.09 ps  -1.22 ps  +0.05 ps  open on
+                                                         ``drop_eb_ready``
+func     TT      -0.60 ps  -2.08 ps  -0.86 ps  +0.10 ps  open on
+                                                         ``drop_eb_ready``
+func     FF      -0.45 ps  +0.49 ps  -0.65 ps  -0.70 ps  pass
+shift    SS      -0.94 ps  -7.09 ps  -1.22 ps  -2.56 ps  open on
+                                                         ``drop_eb_ready``
+shift    FF      -0.45 ps  +0.49 ps  -0.65 ps  -1.44 ps  pass
 =======  ======  ========  ========  ========  ========  ====================
 
-These are the figures of run 017 (release 1.1, commit 934d92b), on the
-views of the parser counting ECO's layout. Run 014 gave the same figures
-within 0.01 ps on the views of release 1.0, at commit f1ef1e6.
+These are the figures of run 019 on the views of release 1.3. Every other
+sampled port lies within 1.22 ps, and the scan and clock ports within
+2.56 ps. The setup constraint of ``drop_eb_ready`` for a falling input is
+51.14 ps in the SS models against 58.23 ps in flat timing, and 13.50 ps
+against 15.58 ps at TT. Its worst path runs through the ``CON`` output of a
+full adder (``FAx1``) into its ``SN`` output, an arc from one output of the
+cell to the other, and on into the EB drop FIFO's free count. The model
+writer leaves that arc out and gives the next path, 51.11 ps in flat
+timing. The two drop readies are the only inputs with logic ahead of their
+first flip-flop, every output is driven from a flip-flop, and
+``drop_wb_ready`` agrees within 0.12 ps, so no other port arc is expected
+to miss. A top must time ``drop_eb_ready`` with 7.1 ps more setup than the
+SS model gives, and 2.1 ps more at TT. The three misses stand in
+``signoff/pending``.
 
 In the ``shift`` mode the check holds scan enable at the scan flip-flops'
 ``SE`` pins alone and not at the port. The open timer drops the rising
@@ -142,91 +151,28 @@ and their delays do not. The flat delays agree with the models only with the
 derates removed. A top must therefore apply its own derate to the model's
 delays, and must not derate its checks.
 
-1.5 Release 1.1 against release 1.0
+1.5 Release 1.3 against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 changes the parser's input-overflow rule and the section
-counters (specification, section 3, and interface, section 5.4). A packet
-whose first beat a parser loses now counts once in ``DISCARD_SECTIONS``, and
-a beat that meets a waiting end entry is written if a second entry is free.
-Software that reads the counters sees the new counts only above 5 beats in
-8 or in runs of short packets.
+Release 1.3 mends three rules (specification, sections 3, 4.4 and 9.2). A
+parser frees a stored tlast in any of its four entries at the last PRB
+record, each egress keeps its 5-in-8 window through a core reset, and a
+short packet counts in ``SHORT_SECTIONS`` also when its dropped section
+meets a full drop FIFO. Software sees the new counts only in runs of short
+packets at 5 beats in 8 and at a full drop FIFO, and after a core reset of
+fewer than six cycles the closing beat can wait for the window.
 
-No port, pin or register changes. The view check of the release 1.1 abstract
-against the release 1.0 DEF found every pin with the same name, direction,
-use, layer, shapes and edge (2,985 pins, 0 mismatches, run 017), so the
-chip's floorplan does not
-change. The outline, the clock ports and the supply pins are those of
-release 1.0.
+No port, pin or register changes. The view check of the release 1.3
+abstract against the release 1.1 DEF found every pin with the same name,
+direction, use, layer, shapes and edge (2,985 pins, 0 mismatches, run 019),
+so the chip's floorplan does not change.
 
-The ECO rebuilt about 490 cells in the parsers and the counters, so some
-arcs of the models change. ``make compare-models`` read every arc of both
-releases' models at 20 ps on inputs and 2.88 fF on outputs, and the largest
-changes are given in the following table.
-
-=======================  ==============  =====================================
-Model                    Largest change  Arc
-=======================  ==============  =====================================
-``func`` and ``shift``   +39.1 ps        setup of ``ctl_rst_n`` to ``clk``
-at SS
-``func`` and ``shift``   +28.0 ps        setup of ``ctl_rst_n`` to ``clk``
-at TT
-``func`` and ``shift``   +16.6 ps        setup of ``ctl_rst_n`` to ``clk``
-at FF
-=======================  ==============  =====================================
-
-About 7,100 to 8,000 of each model's 17,172 arcs changed, and 65 at SS, 32
-at TT and 29 at FF by more than 2 ps. The largest change is the setup of
-``ctl_rst_n``, and the next that of ``rst_n`` (+25.1 ps at SS). Both resets
-drive the counters' clear, and release 1.1 added the flip-flop
-``lost_pulses[1]`` on that clear, placed by the WB parser far from the
-counters' clear net, on a clock leaf about 21 ps later than the counters',
-so its reset path became the worst.
-A top must deliver the resets that much earlier than release 1.0 needed.
-Release 1.2 gives this back (section 1.6). The block's own input budget for them still holds
-(sign-off, run 017). The largest change of an output's delay is +7.0 ps at
-SS (``drop_wb_data[38]``), and of another input's setup -11.2 ps
-(``ins_eb_data[376]``), through rerouted neighbours.
-
-1.6 Release 1.2 against releases 1.0 and 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 is a timing ECO on release 1.1 and changes no function, port,
-pin or register. The two flip-flops that release 1.1 added move beside the
-counters onto their clock leaf, cells of the parser and counter cones are
-sized, and every net that the ECO did not change keeps release 1.0's or
-release 1.1's wires. Release 1.2 is not signed off (README, Status), so
-these views are for early integration only.
-
-``make compare-models`` reads every point of every table of the models at
-every corner. A delay must stay within 2 ps of release 1.0's either way, and
-a setup or hold constraint at most 2 ps above it. The following table gives
-the arcs beyond that rule.
-
-==============================  ==========  ==========  ======================
-Comparison                      Arcs        Pin arcs    Largest change
-==============================  ==========  ==========  ======================
-Release 1.1 against 1.0         190         20          +39.9 ps, setup of
-                                                        ``ctl_rst_n`` at SS
-Release 1.2 against 1.0         112         14          +8.1 ps, hold of
-                                                        ``ring_e_rx_tdata[184]``
-                                                        at SS
-Release 1.2 against 1.1         54          n/a         reported only
-==============================  ==========  ==========  ======================
-
-The reset arcs of release 1.1 come back: the setup of ``rst_n`` is within
-2 ps of release 1.0's at every corner, and that of ``ctl_rst_n`` within
-2 ps at SS and TT and 4.8 ps above it at FF. The 14 pin arcs that stay
-beyond the rule, each with its bound and cause, are listed in
-``signoff/model_waivers.txt``. Most follow nets that release 1.1 removed or
-reconnected beside long port-path nets. For example the hold constraint of
-``ring_e_rx_tdata[184]`` is 8.1 ps above release 1.0's and that of
-``ring_w_rx_tvalid`` 7.9 ps, and the delays of ``ring_e_tx_tdata[4]`` and
-``[72]`` are about 3 ps shorter.
-
-A top that closed against release 1.0 must keep 2 ps of margin against
-release 1.0's models on every arc, and more on the waived arcs, up to their
-bounds. The abstract's pins are those of release 1.0.
+The block was laid out again, so every model is new. Port buffers are sized
+afresh (``ring_e_tx_tdata[150]`` is driven by a ``BUFx2`` in place of a
+``BUFx6f``, for example), and over every table point of every corner
+63,455 of the 103,032 arcs differ from release 1.1's by more than 2 ps
+(``scripts/compare_models.py``, run 019). A top must close against release
+1.3's models.
 
 ---------------
 2 Physical
@@ -268,22 +214,19 @@ block's ports. Both run at 10 ns in the ``shift`` mode.
 
 The block's clock trees have the insertion delays that the following table
 gives: the latest arrival at a flip-flop (late, derated) and the mean, from
-the clock tree check on the leakage ECO's layout of release 1.0, commit
-f1ef1e6 (run 014).
-The frozen layout gives the same figures, because the ECO swaps no cell on a
-clock net. The
+the clock tree check on the final layout of release 1.3 (run 019). The
 neighbours' trees are expected to have the same capped insertion delay, so
 that the port budgets hold.
 
 ===========  ======  ==================  ==================
 Clock        Cap     SS, latest (mean)   FF, latest (mean)
 ===========  ======  ==================  ==================
-``clk``      380 ps  306.9 ps (259.0)    199.6 ps (166.1)
-``ctl_clk``  450 ps  285.6 ps (259.0)    178.6 ps (161.6)
+``clk``      380 ps  313.0 ps (268.9)    206.3 ps (173.3)
+``ctl_clk``  450 ps  292.9 ps (267.5)    182.7 ps (166.2)
 ===========  ======  ==================  ==================
 
-The SRAMs' clock pins lead the mean of the ``clk`` flip-flops by 35.1 to
-47.4 ps at SS and 20.9 to 35.0 ps at FF, on purpose (specification
+The SRAMs' clock pins lead the mean of the ``clk`` flip-flops by 34.3 to
+39.8 ps at SS and 17.0 to 24.8 ps at FF, on purpose (specification
 section 12).
 
 Both resets, ``rst_n`` and ``ctl_rst_n``, are synchronous and active low, and

@@ -855,7 +855,7 @@ types lie on their left edge on M4, and their obstructions cover M1 to M4.
 The two macros of a pair stand 0.216 µm apart at their backs, because
 abutted backs leave their M4 obstructions closer than the spacing rule.
 
-The frozen core is 68% full after routing (run 007).
+The core is 68% full after routing (run 019).
 
 The two wrap buses route over the macro band on M6. With the register stage in
 the center column, no segment is longer than about 250 µm.

@@ -56,6 +56,13 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
                  record run of    (SS), FF                                               added, 252 Vt;
                  its figures      +169.5 ps                                              112 model arcs
                                                                                          waived
+019    ec7d8bb   new layout run,  +19.7 ps     0      +14.1 ps FF  0         not run     41,205 µm², 68%,
+                 sign-off slack   (SS)                                                   35.0% RVT
+019    ab60541   sign-off, whole  +22.6 ps     0      +12.6 ps FF  0         0 beyond    22,674 µm² cells,
+                 (FAIL: faults,   (SS)                                       stock       SRAM leads 34.3 to
+                 view check)                                                             39.8 ps
+019    860ce45   release 1.3      +22.6 ps     0      +12.6 ps FF  0         0 beyond    22,674 µm² cells,
+                 (SIGNOFF PASS)   (SS)                                       stock       35.0% RVT
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal
