@@ -231,7 +231,8 @@ section 12).
 
 Both resets, ``rst_n`` and ``ctl_rst_n``, are synchronous and active low, and
 each must come from a register of the chip's reset controller in its own clock
-domain. The block has no synchronizer.
+domain. The block has no synchronizer. The interface description, section 7,
+gives the shortest ``rst_n`` pulse after power-on.
 
 --------
 4 Test

@@ -359,10 +359,12 @@ outside delay of 370 ps, and in the shift mode 3000 ps of the 10 ns period.
 7 Resets
 --------
 
-Both resets are synchronous and active low. A reset ends at the first rising
-edge of its clock at which it is sampled high, and the first cycle after reset
-is the cycle that follows that edge. No port accepts a transfer while the logic
-behind it is in reset. What each port does during and after each reset alone
+Both resets are synchronous and active low. After power-on, rst_n must be held
+low for at least six clk cycles, so that the 5-in-8 window of each egress is
+known. A reset ends at the first rising edge of its clock at which it is
+sampled high, and the first cycle after reset is the cycle that follows that
+edge. No port accepts a transfer while the logic behind it is in reset. What
+each port does during and after each reset alone
 is given in the following table.
 
 +-----------+----------------------------------+----------------------------------+

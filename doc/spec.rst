@@ -571,7 +571,8 @@ Each egress port arbitrates its own direction's packets and the other
 direction's wrapped packets at packet boundaries. When both wait, they
 alternate, and the first choice after an idle period is free. It sends at most
 5 beats in any 8 consecutive cycles, a sliding window that counts closing
-beats. TX_SECTIONS counts a direction's packets started on either egress.
+beats. A core reset keeps the window, and its cycles count as cycles without a
+beat. TX_SECTIONS counts a direction's packets started on either egress.
 
 9.3 Inserts during wrap
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -951,8 +952,9 @@ Every clock gate is an instance of ``pearl_clock_gate``, which holds one
 ``ICGx1_ASAP7_75t_L`` cell, and its test enable is tied to ``scan_en``. Gates
 are used on wide data registers (32 bits or more) with a natural load enable,
 not on control state. Wide datapath registers that carry only data qualified by
-a valid bit have no reset. Every control register has a synchronous reset, and
-the design has no latch.
+a valid bit have no reset. Every control register has a synchronous reset,
+except the 5-in-8 window of each egress, which a core reset keeps (section
+9.2), and the design has no latch.
 
 ---------------
 17 Verification
