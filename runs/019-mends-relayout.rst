@@ -203,9 +203,30 @@ routing        0 violations, opens or shorts, 1,446,387 µm of wire
 audits         140,770 timed endpoints, 2 exceptions, 0 excepted endpoints
 =============  =============================================================
 
-Hold at FF is 1.5 ps below the slack run of commit ec7d8bb, on a path from
-the EB matcher's ``verdict_rule[4]`` to the filter's ``section_rule[4]``,
-after the SRAM lead stage. The cause was not traced further.
+Hold at FF is 1.5 ps below the slack run of commit ec7d8bb. The worst path,
+from the EB matcher's ``verdict_rule[4]`` to the filter's
+``section_rule[4]``, went from +15.8 to +12.6 ps between the two runs'
+timing tables. The router's timer, run on this layout's databases before
+and after the SRAM lead stage (``eco.odb`` and ``sram_lead.odb``, FF alone,
+functional constraints), shows the same step, +18.1 to +15.1 ps, and all of
+it is in the capture clock, which arrives 3.05 ps later. The launch clock
+takes another branch and does not move.
+
+The leaf buffer ``clkbuf_leaf_2_clk`` drives the tree buffer
+``clkbuf_4_0_0_clk`` on the capture side, nine clock gates and the first
+buffer of seven SRAM chains. The stage turned three of those
+(``macro_clock_buffer_1_0`` to ``3_0``) from BUFx4 to BUFx5, so the net's
+load rose and the next buffer slowed, as the following table gives.
+
+==============================  ==============  ==============
+Capture clock at FF             Before stage    After stage
+==============================  ==============  ==============
+``clkbuf_leaf_2_clk`` load      63.2 fF         65.7 fF
+``clkbuf_leaf_2_clk`` slew      36.2 ps         37.2 ps
+``clkbuf_4_0_0_clk`` delay      48.6 ps         52.1 ps
+Arrival at ``section_rule[4]``  195.0 ps        198.1 ps
+Hold slack                      +18.1 ps        +15.1 ps
+==============================  ==============  ==============
 
 The own checks of the make target ran beside it. The clock tree passed at
 SS (clk latest 313.0 ps, mean 268.9 ps, SRAM lead 34.3 to 39.8 ps) and at
@@ -246,6 +267,5 @@ Not run or not checked
 - No top-level design read the views, and the view check samples ports.
 - The closing beat's exact cycle after a core reset is not checked by the
   bench, and the fourth-entry case covers the end entry only.
-- The drop of hold at FF after the SRAM lead stage was not traced.
 - CI ran on commit ec7d8bb before the SRAM lead stage, and again on the
   final commit (README, section 8).
