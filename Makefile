@@ -13,7 +13,8 @@ LOG_DIR      := $(FLOW_DIR)/logs
 # The frozen RTL, model, bench and cases with the patches of eco/
 # applied in order, in a copy that every RTL step reads
 SOURCE_DIR     := $(BUILD)/src
-ECO_PATCHES    := eco/parser_counting.patch eco/parser_egress_filter.patch
+ECO_PATCHES    := eco/parser_counting.patch eco/parser_egress_filter.patch \
+                  eco/closing_beat_cycle.patch
 FROZEN_RTL     := $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f)
 FROZEN_SOURCES := rtl/files.f $(FROZEN_RTL) design.json \
                   $(sort $(wildcard model/* tb/*.sv tb/models/* tests/cases/*))

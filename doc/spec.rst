@@ -965,8 +965,12 @@ expected sections into ``tests/cases/``. For bursts timed to the cycle it also
 follows the parser's input buffer step by step (section 3) and names the
 beats that are lost. The self-checking bench is written from this
 specification by someone other than the RTL's author. It compares sections
-per source in order with bit-exact content. Its 12 runs are planned to finish
-in 40 s together. The runs are given in the following table.
+per source in order with bit-exact content. It expects each closing beat in
+the cycle of section 9.4, from its own record of the beats of each tx port in
+the last 7 cycles, which it keeps through a core reset. Where the link falls
+before that cycle, the closing beat may come up to 4 cycles after the fall or
+not at all. Its 12 runs are planned to finish in 40 s together. The runs are
+given in the following table.
 
 ===========  ==================================================================
 Run          Checks
@@ -994,7 +998,9 @@ links        Link down and up on each side mid-section and between packets,
              increments: the example of section 3, a lost tlast with a
              one-beat packet behind it, a two-cycle flap ahead of a burst,
              and a run of short packets that leaves a cut packet's end entry
-             in the fourth entry, on both ports
+             in the fourth entry, on both ports. A one-cycle link-down at the
+             fifth of five tx beats in a row, on each tx port, with the
+             closing beat held by the 5-in-8 window
 core_reset   Core reset alone in mid-traffic on every port, and an access in the
              first cycle after it. A one-cycle core reset at the fifth of five
              tx beats in a row, on each tx port, with the 5-in-8 window held
