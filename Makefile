@@ -14,7 +14,7 @@ LOG_DIR      := $(FLOW_DIR)/logs
 # applied in order, in a copy that every RTL step reads
 SOURCE_DIR     := $(BUILD)/src
 ECO_PATCHES    := eco/parser_counting.patch eco/parser_egress_filter.patch \
-                  eco/closing_beat_cycle.patch
+                  eco/closing_beat_cycle.patch eco/short_header_case.patch
 FROZEN_RTL     := $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f)
 FROZEN_SOURCES := rtl/files.f $(FROZEN_RTL) design.json \
                   $(sort $(wildcard model/* tb/*.sv tb/models/* tests/cases/*))

@@ -998,9 +998,11 @@ links        Link down and up on each side mid-section and between packets,
              increments: the example of section 3, a lost tlast with a
              one-beat packet behind it, a two-cycle flap ahead of a burst,
              and a run of short packets that leaves a cut packet's end entry
-             in the fourth entry, on both ports. A one-cycle link-down at the
-             fifth of five tx beats in a row, on each tx port, with the
-             closing beat held by the 5-in-8 window
+             in the fourth entry, on both ports. One-beat packets that end
+             before their header, with tkeep giving 0, 1 and 15 bytes, on
+             both ports. A one-cycle link-down at the fifth of five tx beats
+             in a row, on each tx port, with the closing beat held by the
+             5-in-8 window
 core_reset   Core reset alone in mid-traffic on every port, and an access in the
              first cycle after it. A one-cycle core reset at the fifth of five
              tx beats in a row, on each tx port, with the 5-in-8 window held
