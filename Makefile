@@ -14,7 +14,8 @@ LOG_DIR      := $(FLOW_DIR)/logs
 # applied in order, in a copy that every RTL step reads
 SOURCE_DIR     := $(BUILD)/src
 ECO_PATCHES    := eco/parser_counting.patch eco/parser_egress_filter.patch \
-                  eco/closing_beat_cycle.patch eco/short_header_case.patch
+                  eco/closing_beat_cycle.patch eco/short_header_case.patch \
+                  eco/xcheck_shortest_reset.patch
 FROZEN_RTL     := $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f)
 FROZEN_SOURCES := rtl/files.f $(FROZEN_RTL) design.json \
                   $(sort $(wildcard model/* tb/*.sv tb/models/* tests/cases/*))
@@ -80,8 +81,10 @@ src:
 	    $(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(SOURCE_DIR) < $(patch) &&) \
 	    python3 scripts/eco_design.py $(SOURCE_DIR))
 
+# Synthesis hashes the patched RTL itself, so that a patch to the bench
+# or the cases alone does not run it again
 synth: src
-	$(call stage,synth,$(SYNTH_DIR)/synth.hash,$(SOURCE_DIR)/src.hash $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(NETLIST),\
+	$(call stage,synth,$(SYNTH_DIR)/synth.hash,$(RTL_LIST) $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(NETLIST),\
 	    $(SYNTH_RUN) $(RTL_LIST) constraints/pearlite_func.sdc $(SYNTH_DIR) $(SYNTH_THREADS))
 
 # ----------------------------------------------------------------------
@@ -362,11 +365,11 @@ scan-sim: $(SCAN_NETLIST) $(CELL_DIR)/cells.f
 	    tests/scan/scan_shift_tb.sv --top scan_shift_tb +chains=$(SCAN_TABLE)
 
 xcheck: src $(CELL_DIR)/cells.f
-	$(SIM_RUN) $(RTL) $(SRAM_MODELS) $(CELL_DIR)/L_seq_cells.v tb/xcheck_tb.sv --top xcheck_tb
+	$(SIM_RUN) $(RTL) $(SRAM_MODELS) $(CELL_DIR)/L_seq_cells.v $(SOURCE_DIR)/tb/xcheck_tb.sv --top xcheck_tb
 
-xcheck-netlist: $(XCHECK_NETLIST) $(CELL_DIR)/cells.f
+xcheck-netlist: src $(XCHECK_NETLIST) $(CELL_DIR)/cells.f
 	$(SIM_RUN) $(SIM_NETLIST) -f $(CELL_DIR)/cells.f $(XCHECK_NETLIST) $(SRAM_MODELS) \
-	    tb/xcheck_tb.sv --top xcheck_tb
+	    $(SOURCE_DIR)/tb/xcheck_tb.sv --top xcheck_tb
 
 # ----------------------------------------------------------------------
 # Ordering model checks (outside CI)
@@ -475,4 +478,39 @@ check-views:
 	        VIEW_CHECK=timing VIEW_MODE=shift VIEW_CORNER=$$corner $(VIEW_RUN) || status=1; \
 	    done; \
 	fi; \
+	exit $$status
+
+# Every port in place of the samples, outside CI and sign-off. Each mode
+# and corner is split into VIEW_SWEEP_CHUNKS sessions of two threads,
+# VIEW_SWEEP_JOBS at a time, because one session over all ports stopped
+# the timer. A session without a verdict fails.
+VIEW_SWEEP_DIR    ?= $(CHECK_DIR)/views-all
+VIEW_SWEEP_CHUNKS ?= 8
+VIEW_SWEEP_JOBS   ?= 4
+VIEW_SWEEP_RUN    := HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) \
+                     VIEW_PORTS=all VIEW_CHECK=timing VIEW_CHUNKS=$(VIEW_SWEEP_CHUNKS) \
+                     openroad -no_init -threads 2 -exit scripts/check_views.tcl
+
+.PHONY: check-views-all
+
+check-views-all:
+	@rm -rf $(VIEW_SWEEP_DIR) && mkdir -p $(VIEW_SWEEP_DIR); \
+	for chunk in $$(seq 0 $$(($(VIEW_SWEEP_CHUNKS) - 1))); do \
+	    for corner in $(VIEW_CORNERS_FUNC); do echo func $$corner $$chunk; done; \
+	    for corner in $(VIEW_CORNERS_SHIFT); do echo shift $$corner $$chunk; done; \
+	done > $(VIEW_SWEEP_DIR)/sessions; \
+	xargs -P $(VIEW_SWEEP_JOBS) -L 1 sh -c 'VIEW_MODE=$$0 VIEW_CORNER=$$1 VIEW_CHUNK=$$2 $(VIEW_SWEEP_RUN) \
+	    > $(VIEW_SWEEP_DIR)/$$0_$$1_$$2.log 2>&1' < $(VIEW_SWEEP_DIR)/sessions; \
+	status=0; \
+	while read mode corner chunk; do \
+	    log=$(VIEW_SWEEP_DIR)/$${mode}_$${corner}_$${chunk}.log; \
+	    grep -h '^FAIL check_views\|^OPEN check_views' $$log; \
+	    if grep -q '^check_views: FAIL' $$log; then status=1; \
+	    elif ! grep -q '^check_views: every' $$log; then \
+	        echo "FAIL check_views_all: $$mode $$corner chunk $$chunk ended without a verdict"; status=1; \
+	    fi; \
+	done < $(VIEW_SWEEP_DIR)/sessions; \
+	echo "check_views_all: $$(cat $(VIEW_SWEEP_DIR)/*.log | grep -c '^PASS check_views') items passed," \
+	     "$$(cat $(VIEW_SWEEP_DIR)/*.log | grep -c '^OPEN check_views') open," \
+	     "$$(cat $(VIEW_SWEEP_DIR)/*.log | grep -c '^FAIL check_views') failed"; \
 	exit $$status
