@@ -337,6 +337,20 @@ if {$mode eq "shift"} {
     lappend samples scan_in\[0\] clk scan_in\[15\] ctl_clk scan_out\[0\] clk scan_out\[15\] ctl_clk
 }
 
+# VIEW_PORTS=all takes every port but scan_en in place of the samples,
+# split into VIEW_CHUNKS sessions, of which this is VIEW_CHUNK. A port
+# with no arc in the model and none in flat timing then passes.
+set port_set [setting VIEW_PORTS sample]
+set chunk    [setting VIEW_CHUNK 0]
+set chunks   [setting VIEW_CHUNKS 1]
+if {$port_set ni {sample all}} {
+    stop "VIEW_PORTS is '$port_set', not sample or all"
+}
+if {![string is integer -strict $chunks] || $chunks < 1
+    || ![string is integer -strict $chunk] || $chunk < 0 || $chunk >= $chunks} {
+    stop "VIEW_CHUNK $chunk of VIEW_CHUNKS $chunks is not a chunk"
+}
+
 # Both sides are taken at 20 ps on every input, clocks included, and
 # 2.88 fF on every output. The load is the table point nearest the
 # constraints' 4 fF, and the slew a table point clear of the ideal ports
@@ -635,6 +649,23 @@ proc flat_insertion {clock} {
 # carries, because a top does not derate a check arc. The model's delays
 # are written without them, so the top's own derate applies once, and
 # they are taken with the derates removed.
+if {$port_set eq "all"} {
+    set samples {}
+    set index 0
+    foreach port [lsort -dictionary [lmap pin [get_ports *] {get_full_name $pin}]] {
+        if {$port eq "scan_en"} continue
+        if {$index % $chunks == $chunk} {
+            if {[string match axil_* $port] || $port in {ctl_clk ctl_rst_n scan_in[15] scan_out[15]}} {
+                lappend samples $port ctl_clk
+            } else {
+                lappend samples $port clk
+            }
+        }
+        incr index
+    }
+    puts "check_views: chunk $chunk of $chunks, [expr {[llength $samples] / 2}] of $index ports"
+}
+
 set flat [dict create]
 foreach {port clock} $samples {
     if {[get_ports -quiet $port] eq ""} {
@@ -680,9 +711,14 @@ foreach {port clock} $samples {
     set worst 0.0
     set worst_key ""
     set passed 1
+    set compared 0
     foreach kind $kinds {
         foreach edge {rise fall} {
             set key [list $kind $edge]
+            if {$port_set eq "all" && ![dict exists $model $key] && ![dict exists $figures $key]} {
+                continue
+            }
+            incr compared
             if {![dict exists $model $key]} {
                 lappend missing "$kind $edge in the model"
                 continue
@@ -706,6 +742,10 @@ foreach {port clock} $samples {
     }
     if {[llength $missing]} {
         item "$mode $corner $port" 0 "no arc to $clock: [join $missing {, }]"
+        continue
+    }
+    if {!$compared} {
+        item "$mode $corner $port" 1 "no arc to $clock in the model or in flat timing"
         continue
     }
     if {![dict exists $largest $group] || abs($worst) > abs([dict get $largest $group])} {
