@@ -127,12 +127,34 @@ against 15.58 ps at TT. Its worst path runs through the ``CON`` output of a
 full adder (``FAx1``) into its ``SN`` output, an arc from one output of the
 cell to the other, and on into the EB drop FIFO's free count. The model
 writer leaves that arc out and gives the next path, 51.11 ps in flat
-timing. The two drop readies are the only inputs with logic ahead of their
-first flip-flop, every output is driven from a flip-flop, and
-``drop_wb_ready`` agrees within 0.12 ps, so no other port arc is expected
-to miss. A top must time ``drop_eb_ready`` with 7.1 ps more setup than the
+timing. A top must time ``drop_eb_ready`` with 7.1 ps more setup than the
 SS model gives, and 2.1 ps more at TT. The three misses stand in
 ``signoff/pending``.
+
+``make check-views-all`` makes the same comparison over every port but
+``scan_en``, in eight sessions for each mode and corner above. A port with
+no arc in the model and none in flat timing passes there (122 ports at
+each mode and corner, such as the ignored insert tag bits and the constant
+drop tag bits). On the views of release 1.3 it passed 14,901 of 14,910
+items (run 020). Apart from ``drop_eb_ready``, only the two resets miss,
+and their models are the more pessimistic, as the following table gives.
+
+===============  ======  ======  ===========  ===========  ==========
+Port             Mode    Corner  Check        Model        Flat
+===============  ======  ======  ===========  ===========  ==========
+``ctl_rst_n``    both    SS      hold rise    143.96 ps    129.12 ps
+``ctl_rst_n``    func    TT      hold rise    116.14 ps    108.63 ps
+``ctl_rst_n``    both    FF      hold fall    106.91 ps    102.29 ps
+``rst_n``        func    TT      setup rise   72.05 ps     69.17 ps
+===============  ======  ======  ===========  ===========  ==========
+
+``ctl_rst_n`` reaches 1,806 ``ctl_clk`` flip-flops. At SS the model's hold
+lies between the worst of those endpoints (129.12 ps) and the latest
+capture latency less the earliest arrival over all of them (148.97 ps), so
+the model writer appears to take the two from different endpoints. A top
+that times the resets with the models therefore holds them longer than
+the block needs, and no real miss is hidden. The six rows stand in
+``signoff/pending``, and only the sweep meets them.
 
 In the ``shift`` mode the check holds scan enable at the scan flip-flops'
 ``SE`` pins alone and not at the port. The open timer drops the rising
@@ -253,8 +275,9 @@ operation. The chains and their lengths are listed by the scan check in
 Sign-off judges the layout, not the views. The following was not run:
 
 - No top-level design has read the Liberty models or the abstract. The
-  models are compared with flat timing of the block on sampled ports only,
-  and the ``shift`` mode at SS and FF only.
+  models are compared with flat timing of the block on every port only by
+  the sweep outside sign-off and CI, and the ``shift`` mode at SS and FF
+  only.
 - The abstract has not been checked against the GDS.
 - The netlist with supplies has not been run through LVS against the GDS
   outside sign-off, which runs its own LVS on the layout.

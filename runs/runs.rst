@@ -63,6 +63,11 @@ Run    Commit    Stage reached    WNS          TNS    Hold         Overflow  DRC
                  view check)                                                             39.8 ps
 019    860ce45   release 1.3      +22.6 ps     0      +12.6 ps FF  0         0 beyond    22,674 µm² cells,
                  (SIGNOFF PASS)   (SS)                                       stock       35.0% RVT
+020    958ec47   view sweep,      n/a          n/a    n/a          n/a       n/a         14,901 of 14,910
+                 every port                                                              items, 9 listed
+020    46abb78   bench patches,   +22.6 ps     0      +12.6 ps FF  0         0 beyond    same final DEF as
+                 release run      (SS)                                       stock       release 1.3
+                 (SIGNOFF PASS)
 =====  ========  ===============  ===========  =====  ===========  ========  ==========  ====================
 
 Figures of synthesis are its own estimate of the layout (001) or with ideal
